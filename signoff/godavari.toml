@@ -1,0 +1,53 @@
+include = "signoff/godavari.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/godavari_chip.v"
+def = "build/flow/results/final/godavari_chip.def"
+gds = "build/flow/results/final/godavari_chip.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["sdc/bist.sdc"]
+
+# Corners, with the pad ring's views
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Image banks and frame buffers
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Scan chains reuse the branch 2 and 3 pins in test mode
+[[inserted]]
+hold = { test_mode = 0, scan_en = 0 }
+reason = "scan chains are stitched after placement and reach the pins only through the test-mode muxes"
+stage = "layout"
+
+[power]
+workload = "test=workload"
