@@ -5,6 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/test_mux.sv",
     "rtl/sram_512x32.sv",
     "rtl/byte_fifo.sv",
     "rtl/rmii_port.sv",

@@ -41,6 +41,9 @@ Wrappers
    * - ``clock_mux``
      - ``clk0``, ``clk1``, ``select``, ``clk_out``
      - ``sg13g2_mux2_2`` as ``u_cell``; ``clk1`` when ``select`` is 1
+   * - ``test_mux``
+     - ``in0``, ``in1``, ``select``, ``out``
+     - ``sg13g2_mux2_1`` as ``u_cell``; the reset synchronizer's bypass and the scan output muxes at the pads
    * - ``sync_2ff``
      - ``clk``, ``rst_n``, ``d``, ``q``
      - two flops, reset to 0; parameter ``WIDTH`` for independent bits

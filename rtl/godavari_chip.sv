@@ -161,10 +161,13 @@ module godavari_chip (
   assign scan_in[3] = branch_rxd_in[7];
 
   assign branch_txd_out[3:0] = branch_txd_core[3:0];
-  assign branch_txd_out[4] = test_mode_in ? scan_out[0] : branch_txd_core[4];
-  assign branch_txd_out[5] = test_mode_in ? scan_out[1] : branch_txd_core[5];
-  assign branch_txd_out[6] = test_mode_in ? scan_out[2] : branch_txd_core[6];
-  assign branch_txd_out[7] = test_mode_in ? scan_out[3] : branch_txd_core[7];
+
+  // Keep the scan output muxes as cells, because the scan stitching after
+  // placement reconnects their scan input, which the RTL ties low.
+  test_mux u_scan_out_mux_0 (.in0(branch_txd_core[4]), .in1(scan_out[0]), .select(test_mode_in), .out(branch_txd_out[4]));
+  test_mux u_scan_out_mux_1 (.in0(branch_txd_core[5]), .in1(scan_out[1]), .select(test_mode_in), .out(branch_txd_out[5]));
+  test_mux u_scan_out_mux_2 (.in0(branch_txd_core[6]), .in1(scan_out[2]), .select(test_mode_in), .out(branch_txd_out[6]));
+  test_mux u_scan_out_mux_3 (.in0(branch_txd_core[7]), .in1(scan_out[3]), .select(test_mode_in), .out(branch_txd_out[7]));
 
   godavari_core u_core (
     .core_clk      (core_clk_in),

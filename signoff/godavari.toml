@@ -51,3 +51,13 @@ stage = "layout"
 
 [power]
 workload = "test=workload"
+
+# Every input enters through an input pad, driven from the board
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+
+# Output pads against the board
+[[timing.macro_pin]]
+name = ["u_pad_trunk_txd_*/pad", "u_pad_trunk_tx_en/pad", "u_pad_branch*_txd_*/pad", "u_pad_branch*_tx_en/pad", "u_pad_sync_*/pad", "u_pad_led_link_*/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad", "u_pad_mdc/pad", "u_pad_mdio/pad"]
+reason = "the output pads' Liberty limit of about 2 pF lies below the 10 pF board load that the specification sets, while their delay tables reach 30 pF"
