@@ -1,0 +1,47 @@
+# Godavari-BRC
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+SIGNOFF_CONFIG := signoff/godavari.toml
+SIGNOFF_OUT := build/signoff
+
+include tools/synth.mk
+include tools/flow.mk
+include flow/checks.mk
+
+.PHONY: ci function early placed-def model signoff clean
+
+# Function checks of the sign-off: lock, design and bench
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+# Constraints and limits on the placed layout
+early: placed-def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# Placed layout as DEF for the open tools
+placed-def: place
+	$(MAKE) flow-def
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# Every check that CI runs, with a closing count
+ci:
+	@passed=0; failed=0; \
+	for step in function synth sdc-check placed-def eqcheck early check-floorplan check-floorplan-bad; do \
+	  echo "ci: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed+1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Full sign-off from a clean checkout, outside CI
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/godavari
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,238 @@
+Godavari-BRC floorplan
+======================
+
+Godavari-BRC is laid out flat as one square die. The 72 pads form a ring of
+18 on each side, with their bond pads outside them. Inside the ring, a power
+ring on TopMetal1 and TopMetal2 surrounds a square core. The ten SRAMs sit at
+the edges of the core, and the logic fills the middle and the channels between
+them.
+
+Core and SRAMs
+--------------
+
+The two frame buffers of the trunk (``u_trunk_buffers.u_sram_0`` and
+``u_sram_1``) sit side by side at the north edge in R0, so their pins face
+south toward the trunk engine. A gap of 100 um between them lets both clock
+trunks enter from the north pads.
+
+Each branch owns a pair of banks in a column at the east or west edge. The
+lower bank (2k) is placed in MX and the upper bank (2k+1) in R0, so both pin
+edges face a shared channel. The channel holds the two bank ports, the swap
+control, hold buffers and spare cells. It opens toward the pads at the outer
+end and toward the trunk engine at the inner end.
+
+=======  ===========  ============  ===========
+Branch   Side         Lower (MX)    Upper (R0)
+=======  ===========  ============  ===========
+0        east, north  bank 0        bank 1
+1        east, south  bank 2        bank 3
+2        west, north  bank 4        bank 5
+3        west, south  bank 6        bank 7
+=======  ===========  ============  ===========
+
+The south pairs start one halo above the core edge. The north pairs hang one
+halo below the keep-out of the frame buffers. Every SRAM origin is snapped to
+the 0.48 um sites and the 3.78 um rows, which also puts it on the routing
+tracks.
+
+The macro edges are kept clear as follows:
+
+==========================  =======  ==================================
+Edge                        Width    Kind
+==========================  =======  ==================================
+pin edge                    5 um     hard placement blockage
+other edges                 25 um    hard placement blockage (halo)
+channel mouth, each end     20 um    soft blockage into the channel,
+                                     plus the 25 um beside the SRAM
+==========================  =======  ==================================
+
+The soft blockages keep the global placer from packing the channel mouths,
+where the routes of the whole channel must pass. Because the SRAM height is no
+whole number of rows, the row grid gives a channel of 99.72 um between pin
+edges, the nearest row position to 100 um.
+
+Pad ring
+--------
+
+The pads are placed by script from the pad instances that the netlist holds.
+A pad that is missing from the order below, or an order entry without a pad,
+stops the floorplan. The pads of a side are spread evenly between the corner
+cells on whole microns, and I/O fillers close every gap, so no supply pad
+abuts another pad. North and south run west to east, east and west run south
+to north.
+
+=====  ============  ==============  ============  ==============
+Slot   North         East            South         West
+=====  ============  ==============  ============  ==============
+1      iovdd_n0      iovss_e0        iovss_s0      iovss_w0
+2      trunk_rxd_0   branch1_rxd_0   led_link_0    branch3_rxd_0
+3      trunk_rxd_1   branch1_rxd_1   led_link_1    branch3_rxd_1
+4      trunk_crs_dv  branch1_crs_dv  vss_s0        branch3_crs_dv
+5      vdd_n0        branch1_rx_er   led_link_2    branch3_rx_er
+6      trunk_rx_er   vss_e0          led_link_3    vss_w0
+7      mdio          branch1_txd_0   iovdd_s0      branch3_txd_0
+8      iovss_n0      branch1_txd_1   sync_0        branch3_txd_1
+9      ref_clk       branch1_tx_en   sync_1        branch3_tx_en
+10     core_clk      branch0_tx_en   vdd_s0        branch2_tx_en
+11     vss_n0        branch0_txd_1   sync_2        branch2_txd_1
+12     reset_n       branch0_txd_0   sync_3        branch2_txd_0
+13     mdc           vdd_e0          vss_s1        vdd_w0
+14     vdd_n1        branch0_rx_er   test_mode     branch2_rx_er
+15     trunk_txd_0   branch0_crs_dv  scan_en       branch2_crs_dv
+16     trunk_txd_1   branch0_rxd_1   bist_done     branch2_rxd_1
+17     trunk_tx_en   branch0_rxd_0   bist_fail     branch2_rxd_0
+18     iovdd_n1      iovdd_e0        iovss_s1      iovdd_w0
+=====  ============  ==============  ============  ==============
+
+Each name stands for the instance ``u_pad_<name>``. The two clock pads sit in
+slots 9 and 10 of the north side. Each branch keeps its pads next to its bank
+pair, and the scan pads of branches 2 and 3 are on the west side.
+
+Die size
+--------
+
+The die is sized once, at RTL freeze, by ``make die-size``. It reads the
+synthesized netlist and the LEF views and prints each step of the following
+derivation, then writes ``DIE_AREA`` and ``CORE_AREA`` into a make fragment
+that the flow settings include.
+
+1. The cell area counts every standard cell of the netlist at its LEF size,
+   except that each flop counts as ``sg13g2_sdfrbpq_1`` (63.504 um2), since the
+   flops become scan flops before placement. Pads and SRAMs are left out.
+2. Each SRAM reserves its own area with its halo and keep-out, which is
+   (416.64 + 2 x 25) x (191.34 + 25 + 5) = 103,286 um2, or 1,032,861 um2 for
+   all ten.
+3. The core side is the square root of the cell area divided by 0.53, plus the
+   reserved area. It must also hold the SRAM arrangement, which needs at least
+   1,233 um across and 1,387 um up.
+4. The core side is rounded up to a multiple of 30.24 um, so that it holds
+   whole rows and sites.
+5. The margin from the die edge to the core is 70 um of seal ring, 70 um of
+   bond pad, 180 um of pad, 29 um of power ring (5 um offset, two 10 um rings
+   and 4 um between them) and 6 um of clearance. That is 355 um, rounded up to
+   362.88 um so that the core origin lies on the row and site grid.
+
+Utilization as the plan counts it is the standard-cell area over the core area
+that the SRAMs and their halos leave, without fill and decap cells.
+``make utilization`` prints it for the floorplan and for the placed layout.
+
+Power grid
+----------
+
+All supplies are joined by global connection rules, the SRAM pins ``VDD!`` and
+``VDDARRAY!`` to VDD and ``VSS!`` to VSS, and the pad rails to VDD, VSS, IOVDD
+and IOVSS. The core grid has the following parts:
+
+=========================  ===========  ======================================
+Part                       Layer        Size
+=========================  ===========  ======================================
+core ring                  TopMetal1,   10 um wide, 4 um apart, 5 um off the
+                           TopMetal2    core, wired to the pads' supply pins
+standard-cell rails        Metal1       0.44 um, on every row
+core straps                TopMetal1,   4 um wide at a 75.6 um pitch
+                           TopMetal2
+SRAM straps                Metal5       2 um wide at a 20 um pitch
+=========================  ===========  ======================================
+
+The Metal5 straps cross the upright Metal4 supply pins of each SRAM and join
+them to the TopMetal1 straps above. The VDD! pins reach only 38.8 um in from
+the periphery edge, and the 20 um pitch puts a strap of each net across them
+in either orientation. No signal is routed on TopMetal2.
+
+Scan
+----
+
+Right after the floorplan, and before the power grid, every flop is replaced by
+``sg13g2_sdfrbpq_1`` under its own name. Its SCE pin takes the decoded scan
+enable, which is the net ``scan_enable`` (scan_en AND test_mode) if the netlist
+still holds it, or else a new AND gate ``scan_enable_and`` on the two pads.
+Each SI pin is held on its own flop's Q until stitching, so that no net of
+thousands of pins pulls the first placement together. A flop whose Q_N was in
+use gets an inverter.
+
+After the first global placement, the flops are stitched by location into four
+chains of equal length:
+
+=====  ==================  ==============  ==============
+Chain  Part of the die     Scan in         Scan out
+=====  ==================  ==============  ==============
+0      northmost quarter   branch2_rxd[0]  branch2_txd[0]
+1      second quarter      branch2_rxd[1]  branch2_txd[1]
+2      third quarter       branch3_rxd[0]  branch3_txd[0]
+3      southmost quarter   branch3_rxd[1]  branch3_txd[1]
+=====  ==================  ==============  ==============
+
+The quarters hold equal numbers of flops. Each chain runs east along the
+upper half of its quarter and back west along the lower half, grouped by clock
+tree so that it changes tree as seldom as possible. Where it does change, a
+lockup latch (``sg13g2_dllrq_1``, RESET_B tied high) is clocked by the tree it
+leaves. A flop whose D comes straight from a pad, a tie cell or a flop of
+another tree counts as the first stage of a synchronizer, and no chain ends on
+one. The chain ends on the A1 input of the test_mode mux in front of its scan
+output pad (``u_scan_out_mux_<n>``), whose tie cell is then removed. If
+synthesis left no such mux, one is added.
+
+The scan enable gets its own tree of ``sg13g2_buf_4`` cells. The buffers and
+inverters that the first placement had put on the net are taken out first. The
+sinks are split by location into groups of eight, each driven by a buffer at
+its centre, level by level until the root drives eight or fewer.
+
+The chain order is written to ``scan_chains.txt`` in the flow results, one
+line per cell with its chain, position, kind, instance and clock tree, for the
+scan shift simulation.
+
+Running the flow
+----------------
+
+The flow reads the netlist ``build/synth/godavari_chip.v`` and the SDC
+``sdc/func.sdc`` by default. ``NETLIST=...`` and ``SDC=...`` select others.
+The outputs go to ``build/flow``.
+
+====================  ========================================================
+Target                What it does
+====================  ========================================================
+die-size              derives the die and core from the netlist
+floorplan             pads, SRAMs, scan swap, rows and power grid
+place                 global placement, stitching, repair, detailed placement
+flow-def              writes the floorplan and placement as DEF
+layout-images         draws both DEF files into PNG pictures beside them
+utilization           prints the utilization of both DEF files
+check-floorplan       checks the placed DEF against the plan
+check-floorplan-bad   runs the check on a layout with a flipped bank, which
+                      must fail
+early-signoff         runs the early sign-off on the placed DEF
+====================  ========================================================
+
+The floorplan check prints each item as it runs and exits non-zero on any
+miss. It holds the square die, the die against ``DIE_AREA``, the signal
+layers Metal1 to TopMetal1, the side and order of all 72 pads, the corner cells
+and bond pads, the name, side and orientation of each SRAM, the pin edges of
+each pair facing its channel, a channel of 95 to 105 um, the keep-outs, halos
+and mouth blockages, and a utilization of at most 60 %. The 7 points over the
+53 % of the floorplan leave room for the scan enable tree and placement repair.
+
+Results on the stub
+-------------------
+
+The figures below come from a run on a stub of the core with the planned ports
+and SRAM names and 5,527 flops, with ``sdc/func.sdc``, on 4 threads.
+
+==================================  =================
+Figure                              Value
+==================================  =================
+cells in the netlist                40,998
+core side                           1,572.48 um
+die side                            2,298.24 um
+utilization at the floorplan        52.2 %
+utilization after placement         56.1 %
+scan chains                         1,381 to 1,382 flops
+lockup latches                      3
+scan enable buffers                 791 in 4 levels
+floorplan run time                  11 s
+placement run time                  20 s
+==================================  =================
+
+The floorplan check and the early sign-off passed on that placement. The stub
+has no synchronizer between flops, so the rule on chain ends was met only for
+the two reset synchronizers. The real netlist will change the die size, and
+``make die-size`` must be run again on it before the floorplan is frozen.

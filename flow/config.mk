@@ -1,0 +1,51 @@
+# Godavari-BRC layout settings
+
+# Design
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = godavari_chip
+export DESIGN_NICKNAME = godavari
+export NUM_CORES = 4
+export OR_SEED = 7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(DESIGN_DIR)/../build/synth/godavari_chip.v
+export SDC_FILE ?= $(DESIGN_DIR)/../sdc/func.sdc
+
+# SRAM views
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# Cells
+export DONT_USE_CELLS = sg13g2_IOPad*
+export DONT_BUFFER_PORTS = 1
+
+# Floorplan
+include $(dir $(lastword $(MAKEFILE_LIST)))die_area.mk
+export MAKE_TRACKS = $(DESIGN_DIR)/tracks.tcl
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pads.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 25 25
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+
+# Clock tree and repair
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = TopMetal1
