@@ -1,0 +1,67 @@
+# Layout flow on the router
+
+LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifeq ($(strip $(FLOW_HOME)),)
+  $(error FLOW_HOME is not set: point it at the OpenROAD flow scripts)
+endif
+
+ROUTER := /usr/local/bin/laypnr
+SYNTHESIS := gatesyn
+NETLIST ?= $(or $(SYNTH_NETLIST),$(LAYOUT_ROOT)/build/synth/godavari_chip.v)
+SDC ?= $(LAYOUT_ROOT)/sdc/func.sdc
+FLOW_WORK := $(LAYOUT_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/godavari/base
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/godavari/base
+
+# Hand the netlist and SDC to the flow as its synthesis results, so that make never reruns synthesis.
+# The SDC copy in the results folder finds its shared file through GODAVARI_SDC_DIR.
+ORFS = GODAVARI_SDC_DIR=$(LAYOUT_ROOT)/sdc $(MAKE) -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+  PLATFORM_HOME=$(FLOW_HOME)/platforms \
+  WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(ROUTER) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+  SDC_FILE=$(abspath $(SDC)) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: flow-import floorplan place flow-def flow-stub clean-flow
+
+# Import a new netlist or SDC and drop every stage built from the old ones
+$(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
+	cp $< $@
+
+flow-import: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+
+floorplan: flow-import
+	$(ORFS) floorplan
+
+place: flow-import
+	$(ORFS) place
+
+# Write the floorplan and placement as DEF for the open tools
+flow-def:
+	cd $(FLOW_RESULTS) && for stage in 2_floorplan 3_place; do \
+	  LAYOUT_STAGE=$$stage $(ROUTER) -exit -threads 4 $(LAYOUT_ROOT)/flow/write_def.tcl || exit 1; done
+
+# Synthesize the throwaway core stub
+STUB := $(LAYOUT_ROOT)/build/flow_stub
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+flow-stub:
+	cd $(STUB) && $(SYNTHESIS) --top godavari_chip \
+	  --lib $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lib $(PLATFORM_LIBS)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	  --lib $(SRAM_LIB) \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --same-polarity --threads 4 --dont-use 'sg13g2_IOPad*' --sdc stub.sdc \
+	  -o godavari_chip.v $(LAYOUT_ROOT)/rtl/godavari_chip.sv $(LAYOUT_ROOT)/rtl/test_mux.sv godavari_core_stub.sv
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
