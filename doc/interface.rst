@@ -73,7 +73,9 @@ after it. Outputs change on the rising edge of ``ref_clk`` and are valid 2 to
 pair first. A frame on receive is the time ``crs_dv`` is high, led by any number
 of preamble di-bits (``01``) and the start-of-frame delimiter (last di-bit
 ``11``). A receive frame during which ``rx_er`` is high at any ``ref_clk`` edge
-is an errored frame. On transmit, ``tx_en`` is high from the first preamble
+is an errored frame. A single low ``crs_dv`` sample on the first di-bit of a
+nibble inside a frame is data, because a PHY toggles ``crs_dv`` there while its
+FIFO drains at the end of a frame. On transmit, ``tx_en`` is high from the first preamble
 di-bit (7 bytes of 0x55, then 0xD5) to the last FCS di-bit, and at least 12 byte
 times (96 bit times) separate two frames.
 
@@ -99,6 +101,10 @@ Modes
      - 1
      - 0 capture, 1 shift
      - four scan chains; the ``ref_clk`` domain runs on ``core_clk``; resets come straight from ``reset_n``
+
+In BIST mode the chip runs March C- on all ten SRAMs in parallel. ``bist_done``
+rises about 5,133 core cycles after the request and, with ``bist_fail``, holds
+until the next request. Both read back in ``CHIP_STATUS``.
 
 In scan mode chain ``n`` enters on ``branch2_rxd[0]``, ``branch2_rxd[1]``,
 ``branch3_rxd[0]``, ``branch3_rxd[1]`` and leaves on ``branch2_txd[0]``,
@@ -161,12 +167,14 @@ A trunk frame is stored whole in one of two frame buffers. When its last byte
 arrives the chip checks it. A frame with a bad FCS, shorter than 64 bytes or
 longer than 1,518 bytes (FCS included), or errored by ``rx_er``, is dropped and
 counts in ``TRUNK_RX_ERRORS``. A frame that starts while neither buffer is free
-to receive is dropped whole and counts in ``TRUNK_RX_DROPS``. Every other frame
-is returned on ``trunk_txd`` with the same length and a new FCS.
+to receive is dropped whole and counts in ``TRUNK_RX_DROPS`` only. Every other
+frame is returned on ``trunk_txd`` with the same length and a new FCS, in the
+order received.
 
 A frame whose EtherType is not 0x88A4 or whose EtherCAT type is not 1 is
 returned unchanged. Otherwise the chip processes its datagrams in order,
-starting at byte 16, and the frame counts in ``TRUNK_RX_FRAMES``.
+starting at byte 16, and the frame counts in ``TRUNK_RX_FRAMES``. The length
+field of the EtherCAT header is not used.
 
 Datagram processing
 ~~~~~~~~~~~~~~~~~~~
@@ -174,7 +182,8 @@ Datagram processing
 Before it executes a datagram the chip checks that the datagram, its working
 counter included, ends at or before the start of the FCS. If it does not, the
 chip stops processing, leaves that datagram and the rest of the frame as they
-were received, counts the frame in ``TRUNK_OVERRUNS`` and returns it. Processing
+were received, counts the frame in ``TRUNK_OVERRUNS`` (as well as in
+``TRUNK_RX_FRAMES``) and returns it. Processing
 also ends after a datagram whose more-follows bit is 0.
 
 .. list-table::
@@ -211,8 +220,10 @@ byte read is what the frame carries on, and the byte written is the byte that
 arrived. The read part of a datagram counts in the WKC when the chip answered
 it, which every register datagram that reaches the chip with L greater than 0
 does. The write part counts when at least one of its bytes was accepted by a
-writable register. The address field, the index and the interrupt field are
-never changed.
+writable register: a read-only or unlisted register never accepts, and a DC
+register accepts only while its unit takes writes (see Distributed clocks).
+Register bytes at ADO + i of 0x1000 or more read zero and ignore writes. The
+address field, the index and the interrupt field are never changed.
 
 Logical datagrams
 ~~~~~~~~~~~~~~~~~
@@ -234,7 +245,8 @@ when at least one byte was written. Windows must not overlap. Where they do,
 the lowest-numbered window wins.
 
 A window that a register datagram changes takes effect for the datagrams that
-follow the writing datagram in the same frame and in later frames.
+follow the writing datagram in the same frame and in later frames. The same
+holds for ``STATION_ADDRESS``.
 
 Processing time
 ~~~~~~~~~~~~~~~
@@ -312,17 +324,26 @@ Return and cycle end
 ~~~~~~~~~~~~~~~~~~~~
 
 The devices on the ring process the frame and return it to the branch's
-receive pins. A received frame is the branch's returning frame if its EtherType
-is 0x88A4, its first datagram is LRW and its index equals the current cycle
-number. Every other frame, a late return of an earlier cycle included, is
-discarded and has no effect.
+receive pins. A received frame is the branch's returning frame if it starts
+while the cycle waits for its return, its EtherType is 0x88A4, its first
+datagram is LRW and its index equals the current cycle number. Every other
+frame, a late return of an earlier cycle included, is discarded and has no
+effect. ``FRAME_LENGTH`` is taken at the start of each cycle, and L = 0 sends a
+datagram without data.
 
 Data bytes ``INPUT_START`` to ``INPUT_START + INPUT_LENGTH - 1`` of the
-returning frame are written into the same positions of the working bank as they
-arrive. The cycle is clean when the returning frame has a good FCS, no
-``rx_er``, the length that was sent, and a WKC equal to ``EXPECTED_WKC``. It is
-dirty otherwise, and also when no returning frame has ended within ``TIMEOUT``
-x 128 core cycles of the start of transmission. A dirty cycle's input bytes stay
+returning frame that lie below L are written into the same positions of the
+working bank as they arrive, until the cycle has its result. The cycle is clean
+when the returning frame has a good FCS, no ``rx_er``, the length that was sent
+(max(28 + L, 60) + 4 bytes), and a WKC equal to ``EXPECTED_WKC``. It is dirty
+otherwise, and also when no returning frame has ended within ``TIMEOUT`` x 128
+core cycles of the start of the cycle (the first byte handed to the transmit
+MAC). The swap follows the check by two core cycles, and a cycle event that
+comes while the swap is requested or pending is skipped.
+
+The cycle number, the cycle counters, the last-clean flag and ``led_link``
+survive a software reset and the BIST hold, so the number of a cut-off cycle is
+never reused. A dirty cycle's input bytes stay
 in the working bank and are overwritten by the next cycle.
 
 The first cycle after a reset sends zero outputs, because the memory clear
@@ -345,8 +366,13 @@ drives ``sync[K]`` high for ``PULSE_WIDTH`` ``ref_clk`` cycles (at least 1) and
 raises a cycle event for branch K. The next SYNC time is then ``SYNC_START``
 plus ``SYNC_PERIOD``, and so on. An offset write that moves system time past
 one or more SYNC times gives one pulse for each, one after the other, each
-``PULSE_WIDTH`` long with one low cycle between them. Writing ``SYNC_START``
-sets the next SYNC time.
+``PULSE_WIDTH`` long with one low cycle between them, and a jump backward
+repeats none. Writing ``SYNC_START`` sets the next SYNC time. System time has
+reached a SYNC time when their difference, taken as a signed 64-bit number, is 0
+or more, and ``sync`` rises at the edge after that cycle. A ``SYNC_PERIOD`` of 0
+gives a single pulse, armed again by the next ``SYNC_START`` write, and a
+``PULSE_WIDTH`` of 0 counts as 1. ``SYNC_START`` resets to 0, so write it before
+``SYNC_ENABLE``, or the unit catches up from time 0.
 
 Timestamps
 ~~~~~~~~~~
@@ -362,8 +388,12 @@ Register writes and reads
 Writes to a DC register are staged byte by byte and take effect whole when the
 most significant byte of that register is written (byte 7 of a 64-bit
 register, byte 3 of a 32-bit one). A 64-bit value therefore never takes effect
-in halves. Writes never stall processing. A write to a DC unit whose
-``ref_clk`` domain is in reset is dropped and does not count in the WKC.
+in halves. Writes never stall processing. They cross into ``ref_clk`` through a
+queue of four entries that drains one per ``ref_clk`` cycle. A write to a DC
+unit whose ``ref_clk`` domain is in reset, or whose queue has fewer than two
+free entries, is dropped whole and does not count in the WKC. Only a master that
+writes more than three DC registers of one unit within a few core cycles meets
+a full queue; the 8-byte writes of one register per datagram never do.
 
 Every read of ``SYSTEM_TIME`` in one trunk frame returns the system time at
 that frame's start of frame on ``trunk_rxd`` (to one ``ref_clk`` cycle), also
@@ -375,8 +405,11 @@ MDIO
 ----
 
 Writing ``MDIO_CONTROL`` with ``START`` set begins a clause 22 transaction when
-the master is idle and is ignored while it is busy. ``mdc`` runs only during a
+the master is idle and is ignored while it is busy. The other fields can be
+written at any time and are taken at the start. ``mdc`` runs only during a
 transaction: it rises at count 0 and falls at count 24 of each 48 core cycles.
+A transaction is 65 ``mdc`` periods. In the first the chip leaves ``mdio``
+released, so the pull-up adds one more preamble one.
 The chip changes ``mdio`` in the core cycle where ``mdc`` falls and samples it
 in the last core cycle before ``mdc`` rises. A transaction is 32 preamble ones,
 start 01, op code (01 write, 10 read), PHY address, register address, turnaround
@@ -393,7 +426,7 @@ Resets
      - What it resets
      - What it leaves
    * - ``reset_n``
-     - everything; then the memory clear (512 core cycles) writes zeros to all ten SRAMs while the engines are held
+     - everything; then the memory clear (525 core cycles, 512 of them writes) writes zeros to all ten SRAMs while the engines are held
      - nothing
    * - branch K software reset (``SOFTWARE_RESET`` in ``BRANCH_CONTROL``)
      - branch K's RMII logic, its receive and transmit FIFOs on both sides and its branch engine
@@ -526,7 +559,7 @@ Branch K has its registers at 0x400 + 0x80 x K.
      - ``BRANCH_CONTROL``
      - RW
      - 0
-     - bit 0 ``CYCLE_ENABLE``, bit 1 ``SOFTWARE_RESET`` (held while 1)
+     - bit 0 ``CYCLE_ENABLE``, bit 1 ``SOFTWARE_RESET`` (held while 1); both change only when byte 0 is written
    * - +0x04
      - ``BRANCH_LOGICAL_ADDRESS``
      - RW
@@ -620,7 +653,7 @@ DC unit K has its registers at 0x800 + 0x80 x K.
      - ``SYNC_CONTROL``
      - RW
      - 0
-     - bit 0 ``SYNC_ENABLE``, bits 15:8 ``PULSE_WIDTH`` in ``ref_clk`` cycles
+     - bit 0 ``SYNC_ENABLE``, bits 15:8 ``PULSE_WIDTH`` in ``ref_clk`` cycles; other bits read 0
    * - +0x28
      - ``TX_TIMESTAMP``
      - RO
@@ -656,5 +689,7 @@ Requests that meet
      - the cycle ends without a swap and without counting; the frame on the wire is cut off; after release the branch waits for the next cycle event
    * - BIST request during traffic
      - frames in progress on every port are cut off or dropped; the image is cleared when the request ends
+   * - BIST request dropped before ``bist_done``
+     - the test is abandoned, ``bist_done`` stays 0, and the memory clear runs
    * - two trunk datagrams in one frame that write and then read one bank word
      - the read returns the written data

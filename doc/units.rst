@@ -22,6 +22,9 @@ Conventions
   t+1, so it can be used in cycle t+2.
 * Fields that the register file drives are registers and change only on
   register writes.
+* Every clock gate is also open while its unit is in reset. A flop behind a
+  closed gate would otherwise keep its start state in a two-state simulation,
+  where a reset that is low from time zero has no edge.
 
 Wrappers
 --------

@@ -1,0 +1,5 @@
+// Behavioural stand-in for the supply pad
+
+module sg13g2_IOPadIOVdd ();
+
+endmodule
