@@ -8,13 +8,18 @@ SIGNOFF_OUT := build/signoff
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/backend.mk
 include flow/checks.mk
 
-.PHONY: ci function early placed-def model signoff clean
+.PHONY: ci function units early placed-def model signoff clean
 
 # Function checks of the sign-off: lock, design and bench
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+# Unit testbenches
+units:
+	tests/unit/run_units.sh
 
 # Constraints and limits on the placed layout
 early: placed-def
