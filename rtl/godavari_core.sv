@@ -28,6 +28,10 @@ module godavari_core (
   output logic [3:0] scan_out
 );
 
+  // Window count, set from the first synthesis so that the chip comes nearest
+  // its planned size
+  localparam int WINDOWS = 16;
+
   // Clocks and resets
   logic       ref_clk_int;
   logic       core_rst_n;
@@ -750,7 +754,7 @@ module godavari_core (
   );
 
   // Window table
-  window_table #(.WINDOWS(24)) u_window_table (
+  window_table #(.WINDOWS(WINDOWS)) u_window_table (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
@@ -1272,7 +1276,7 @@ module godavari_core (
   );
 
   // Register space
-  reg_file #(.WINDOWS(24)) u_reg_file (
+  reg_file #(.WINDOWS(WINDOWS)) u_reg_file (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
     .test_mode             (test_mode),

@@ -132,8 +132,11 @@ def main():
     core_by_height = 2 * pair + PAIR_GAP_MIN + frame_band
     print(f"  core side by macros   width {core_by_width:.1f} um, height {core_by_height:.1f} um")
 
-    # round the core and its origin to whole rows and sites, which also puts them on the tracks
-    core = snap_up(max(core_by_area, core_by_width, core_by_height), GRID_STEP)
+    # round the core to whole rows and sites, on the grid step nearest the target
+    fit = snap_up(max(core_by_width, core_by_height), GRID_STEP)
+    below = max(fit, math.floor(core_by_area / GRID_STEP + 1e-9) * GRID_STEP)
+    above = max(fit, snap_up(core_by_area, GRID_STEP))
+    core = min((below, above), key=lambda side: abs(cell_area / (side * side - reserved) - TARGET_UTILIZATION))
     rows = round(core / ROW_HEIGHT)
     sites = round(core / SITE_WIDTH)
     margin_needed = SEAL_RING + BOND_PAD + PAD_DEPTH + RING_BAND + RING_CLEARANCE
