@@ -98,6 +98,18 @@ set_false_path -hold -to $status_outputs
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports reset_n]
 set_false_path -hold -from [get_ports reset_n]
 
+# scan data pins
+# The flops' scan enable is scan_en AND test_mode, which case analysis holds at
+# 0 in func and bist, so no flop takes its scan data input there. Hold stays
+# timed, because shift uses the same links. The pins exist once the layout flow
+# has swapped in scan flops.
+if {$godavari_mode ne "shift"} {
+  set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+  if {[llength $scan_data_pins]} {
+    set_false_path -setup -to $scan_data_pins
+  }
+}
+
 # scan shift at 25 MHz
 if {$godavari_mode eq "shift"} {
   set shift_inputs [get_ports {trunk_rxd[*] trunk_crs_dv trunk_rx_er branch*_rxd[*] branch*_crs_dv branch*_rx_er mdio scan_en}]
