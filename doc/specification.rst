@@ -164,15 +164,18 @@ Branch ``k`` owns banks ``2k`` and ``2k+1``. The branch engine touches only its
 working bank and the trunk engine only shadow banks, so a ``bank_port`` selects
 by ownership and never arbitrates. A swap is requested at the end of a clean
 cycle and toggles the select in the next core cycle when no trunk frame is in
-process. A trunk read presented from that cycle on reads the new shadow bank,
-so the swap is visible within 2 core cycles of the check, inside the 6 that
-the interface promises. While a trunk frame is in process the swap waits for
+process. The request follows the check by one cycle and the toggle by two, and
+a trunk read presented from then on reads the new shadow bank, so the swap is
+visible within 3 core cycles of the check, inside the 6 that the interface
+promises. The pipeline model measures the same 3. While a trunk frame is in process the swap waits for
 its end, which is bounded by one frame's processing (at most 800 cycles). The
 next cycle of the branch does not start while its swap is pending.
 
 The engine makes no bank access in the cycle in which it takes a frame, so a
 swap and a frame start in one cycle give the frame the new image from its
-first access on.
+first access on. The protocol is model-checked in Murphi before its RTL, as
+*Godavari-BRC protocol models* describes, and each counterexample found there
+is a directed case of the testbench.
 
 Trunk budget
 ------------
