@@ -98,15 +98,17 @@ set_false_path -hold -to $status_outputs
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports reset_n]
 set_false_path -hold -from [get_ports reset_n]
 
-# scan data pins
-# The flops' scan enable is scan_en AND test_mode, which case analysis holds at
-# 0 in func and bist, so no flop takes its scan data input there. Hold stays
-# timed, because shift uses the same links. The pins exist once the layout flow
-# has swapped in scan flops.
+# scan inputs into the first scan flops
+# In func and bist the scan-in pads carry RMII receive data timed against
+# ref_clk, and the first flop of each chain may sit in the core_clk domain. The
+# flop never takes its scan data there, because case analysis holds the scan
+# enable at 0, but the path still needs a bound, which the board budget of
+# 14 ns plus the pad meets. The pins exist once the layout flow has swapped in
+# scan flops.
 if {$godavari_mode ne "shift"} {
   set scan_data_pins [get_pins -quiet -hierarchical */SCD]
   if {[llength $scan_data_pins]} {
-    set_false_path -setup -to $scan_data_pins
+    set_max_delay 20.0 -from [get_ports {branch2_rxd[*] branch3_rxd[*]}] -to $scan_data_pins
   }
 }
 
