@@ -442,7 +442,11 @@ reset sees no received bytes, and a DC register write to a unit in reset is
 dropped. A port whose core side is in reset (by ``reset_n``, its software reset
 or the BIST hold) drops every frame that starts on its receive pins while that
 reset lasts, and also the frame in progress when it ends, so the first frame
-taken is the first that starts after the reset. A frame in transmission when a
+taken is the first that starts after the reset. After ``reset_n`` and after
+BIST the ports stay in reset until the memory clear has ended (``CHIP_STATUS``
+bit 0 rises). The release reaches a port's ``ref_clk`` logic within 5
+``ref_clk`` cycles, so a frame that starts in that window may be taken or
+dropped whole, and every later one is taken. A frame in transmission when a
 port's reset begins is cut off. The trunk port has no software reset, because
 the trunk is the only way to the registers.
 
@@ -482,7 +486,7 @@ Chip registers
    * - 0x00C
      - ``WINDOW_COUNT``
      - RO
-     - 24
+     - 16
      - number of windows
    * - 0x010
      - ``TRUNK_RX_FRAMES``
