@@ -26,23 +26,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.5106, "target_ns": 8.5106},
-    {"port": "ref_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.5106,
+      "target_ns": 8.5106
+    },
+    {
+      "port": "ref_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "reset_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "reset_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "godavari_tb",
-    "files": ["tb/godavari_model.sv", "tb/godavari_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/godavari_pkg.sv",
+      "tb/godavari_model.sv",
+      "tb/godavari_rmii.sv",
+      "tb/godavari_ring.sv",
+      "tb/godavari_mdio_phy.sv",
+      "tb/godavari_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=swap",
+      "+test=windows",
+      "+test=registers",
+      "+test=trunk_errors",
+      "+test=overload",
+      "+test=branch_faults",
+      "+test=clocks",
+      "+test=mdio",
+      "+test=bist",
+      "+test=resets"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/godavari_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["sdc/func.sdc"]},
-  "goal": {"figure": "bench_trunk_process_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "sdc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_trunk_process_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -396,8 +396,9 @@ writes more than three DC registers of one unit within a few core cycles meets
 a full queue; the 8-byte writes of one register per datagram never do.
 
 Every read of ``SYSTEM_TIME`` in one trunk frame returns the system time at
-that frame's start of frame on ``trunk_rxd`` (to one ``ref_clk`` cycle), also
-when the next frame has already started. Timestamps read in one frame are the
+that frame's start of frame on ``trunk_rxd``, the edge where its start-of-frame
+delimiter ends, as for ``RX_TIMESTAMP`` (to one ``ref_clk`` cycle), also when
+the next frame has already started. Timestamps read in one frame are the
 ones of the last branch frames that started before that frame's processing
 began. Configuration registers read back the last value written.
 
@@ -447,15 +448,17 @@ BIST the ports stay in reset until the memory clear has ended (``CHIP_STATUS``
 bit 0 rises). The release reaches a port's ``ref_clk`` logic within 5
 ``ref_clk`` cycles, so a frame that starts in that window may be taken or
 dropped whole, and every later one is taken. A frame in transmission when a
-port's reset begins is cut off. The trunk port has no software reset, because
-the trunk is the only way to the registers.
+port's reset begins is cut off. A frame that a reset drops counts in no
+counter. The trunk port has no software reset, because the trunk is the only
+way to the registers.
 
 Registers
 ---------
 
 The register space is 4 KB, reached by register datagrams at ADO. Registers are
 32 bits wide and little-endian at 4-byte aligned addresses. Addresses that no
-table below lists read zero and ignore writes. Counters are 16 bits and wrap.
+table below lists read zero and ignore writes, and so do bits that a table does
+not list. Counters are 16 bits and wrap.
 
 Chip registers
 ~~~~~~~~~~~~~~
