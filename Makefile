@@ -10,6 +10,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/backend.mk
 include flow/checks.mk
+include flow/project_checks.mk
 
 .PHONY: ci function units early placed-def model signoff clean
 

@@ -87,11 +87,14 @@ set placements [list \
   bank_7 $west_x $south_upper_y R0]
 
 # Place the SRAMs on the site and row grid
+# The database call keeps the macro exactly there, where place_macro would
+# shift it by up to a site to bring a few of its pins onto tracks.
 foreach {role x y orientation} $placements {
   set inst [dict get $srams $role]
   set x [expr {$core_x + [snap $x $site_width]}]
   set y [expr {$core_y + [snap $y $row_height]}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "floorplan: %-8s %-45s %s at (%.2f, %.2f)" $role [$inst getName] \

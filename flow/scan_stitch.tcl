@@ -313,3 +313,7 @@ while {[llength $sinks] > 8} {
 foreach sink $sinks {
   [lindex $sink 0] connect $scan_enable
 }
+
+# Tie the new buffers, latches and ties to the supplies
+global_connect
+puts "scan_stitch: supplies connected to the added cells"

@@ -1,0 +1,137 @@
+# Project checks beside the sign-off
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECKS_OUT := $(PROJECT_ROOT)/build/checks
+CHECKS_CASES := $(PROJECT_ROOT)/tests/cases
+CHECKS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_RESULTS := $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/godavari/base
+
+# Inputs, each replaceable on the command line
+CHECKS_PLACED_DEF ?= $(CHECKS_RESULTS)/3_place.def
+CHECKS_PLACED_ODB ?= $(CHECKS_RESULTS)/3_place.odb
+CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
+CHECKS_SDC ?= $(PROJECT_ROOT)/sdc/func.sdc
+CHECKS_NETLIST ?= $(PROJECT_ROOT)/build/synth/godavari_chip.v
+CHECKS_SPEF ?=
+CHECKS_ROUTED_DEF ?= $(PROJECT_ROOT)/build/flow/results/final/godavari_chip.def
+CHECKS_IR_DIR ?= $(PROJECT_ROOT)/build/signoff/godavari/ir
+CHECKS_PLACED_NETLIST ?= $(CHECKS_OUT)/scan/godavari_placed.v
+
+CHECKS_LEFS = $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(CHECKS_PLATFORM)/lef/sg13g2_io.lef $(CHECKS_PLATFORM)/lef/bondpad_70x70.lef \
+  $(CHECKS_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+CHECKS_TYPICAL_LIBS = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(CHECKS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+CHECKS_CELL_MODELS = $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECKS_RTL = $(shell cd $(PROJECT_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_BENCH = $(shell cd $(PROJECT_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CHECKS_BENCH_INC = $(shell cd $(PROJECT_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
+
+# Time a step and keep its exit status
+CHECKS_TIMED = start=$$(date +%s); $(1); status=$$?; \
+  echo "$(2): exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Run a check that must fail, and look for the miss it must name
+CHECKS_EXPECT_FAIL = if $(1) > $(2) 2>&1; then cat $(2); echo "$(3): FAIL, the check passed a bad input"; exit 1; fi; \
+  grep -E -- '$(4)' $(2) || { tail -20 $(2); echo "$(3): FAIL, the check missed the fault"; exit 1; }; \
+  echo "$(3): the check failed and named the fault"
+
+CHECK_PLACED = PLACED_DEF=$(1) CHECK_SDC=$(2) openroad -no_init -exit -threads 4 $(PROJECT_ROOT)/flow/check_placed.tcl
+SCAN_SHIFT = python3 $(PROJECT_ROOT)/scripts/scan_shift.py --chains $(CHECKS_CHAINS) \
+  --liberty $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --sram-liberty $(CHECKS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib --threads 4
+CURRENT_DENSITY = openroad -python -exit $(PROJECT_ROOT)/scripts/current_density.py \
+  --tech-lef $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(addprefix --lef ,$(CHECKS_LEFS))
+IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --netlist $(CHECKS_NETLIST) --simulate '$(CHECKS_GATE_SIM)' \
+  --liberty $(CHECKS_TYPICAL_LIBS) --sdc $(CHECKS_SDC) $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF))
+
+.PHONY: project-checks check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-bad \
+  idle-power idle-power-bad current-density current-density-fixture current-density-bad \
+  swap-visibility swap-visibility-bad
+
+# Placed design: constraints, macros and supplies
+check-placed:
+	@mkdir -p $(CHECKS_OUT)
+	@echo "check-placed: $(CHECKS_PLACED_DEF) with $(CHECKS_SDC)"
+	@start=$$(date +%s); $(call CHECK_PLACED,$(CHECKS_PLACED_DEF),$(CHECKS_SDC)) > $(CHECKS_OUT)/check_placed.log 2>&1; status=$$?; \
+	  grep '^check_placed:' $(CHECKS_OUT)/check_placed.log || tail -20 $(CHECKS_OUT)/check_placed.log; \
+	  echo "check-placed: exit $$status after $$(( $$(date +%s) - start )) s, log in $(CHECKS_OUT)/check_placed.log"; exit $$status
+
+# Expect an unmatched constraint, an unconstrained output, overlapping banks and an open supply
+check-placed-bad:
+	@mkdir -p $(CHECKS_OUT)/check_placed_bad
+	@echo "check-placed-bad: the placed layout with tests/cases/placed_bad.py and tests/cases/placed_bad.sdc, which must fail"
+	@python3 $(CHECKS_CASES)/placed_bad.py $(CHECKS_PLACED_DEF) $(CHECKS_OUT)/check_placed_bad/placed_bad.def
+	@$(call CHECKS_EXPECT_FAIL,$(call CHECK_PLACED,$(CHECKS_OUT)/check_placed_bad/placed_bad.def,$(CHECKS_CASES)/placed_bad.sdc),$(CHECKS_OUT)/check_placed_bad/check.log,check-placed-bad,constraint read: .*trunk_rxd_spare)
+	@grep -E 'FAIL unconstrained endpoints?: branch0_txd\[0\]' $(CHECKS_OUT)/check_placed_bad/check.log || \
+	  { echo "check-placed-bad: FAIL, the unconstrained output was missed"; exit 1; }
+	@grep -E 'u_bank_port_[01]\.u_sram\.u_macro overlaps .*u_bank_port_[01]\.u_sram\.u_macro' $(CHECKS_OUT)/check_placed_bad/check.log || \
+	  { echo "check-placed-bad: FAIL, the overlapping banks were missed"; exit 1; }
+	@grep -E 'u_sram\.u_macro/VDDARRAY! is not connected' $(CHECKS_OUT)/check_placed_bad/check.log | head -3 | grep . || \
+	  { echo "check-placed-bad: FAIL, the open supply was missed"; exit 1; }
+	@echo "check-placed-bad: PASS, all four faults named"
+
+# Scan shift through the placed netlist
+scan-shift: scan-netlist
+	@$(call CHECKS_TIMED,$(SCAN_SHIFT) --netlist $(CHECKS_PLACED_NETLIST) --out $(CHECKS_OUT)/scan,scan-shift)
+
+# Expect a chain cut in the middle to be named
+scan-shift-bad: scan-netlist
+	@mkdir -p $(CHECKS_OUT)/scan_cut
+	@echo "scan-shift-bad: chain 2 cut by tests/cases/cut_scan_chain.py, which must fail"
+	@python3 $(CHECKS_CASES)/cut_scan_chain.py $(CHECKS_PLACED_NETLIST) $(CHECKS_CHAINS) $(CHECKS_OUT)/scan_cut/godavari_cut.v 2
+	@$(call CHECKS_EXPECT_FAIL,$(SCAN_SHIFT) --netlist $(CHECKS_OUT)/scan_cut/godavari_cut.v --out $(CHECKS_OUT)/scan_cut,$(CHECKS_OUT)/scan_cut/check.log,scan-shift-bad,broken chains: 2$$)
+
+# Supply current density against the technology LEF, from the sign-off's grid analysis
+current-density:
+	@echo "current-density: $(CHECKS_IR_DIR) on $(CHECKS_ROUTED_DEF)"
+	@ls $(CHECKS_IR_DIR)/VDD.current.csv $(CHECKS_IR_DIR)/VSS.current.csv > /dev/null || \
+	  { echo "current-density: FAIL, no grid analysis in $(CHECKS_IR_DIR): run the sign-off's ir check first"; exit 1; }
+	@$(call CHECKS_TIMED,$(CURRENT_DENSITY) --def $(CHECKS_ROUTED_DEF) --csv $(CHECKS_IR_DIR)/*.current.csv,current-density)
+
+# Expect the small fixture grid to pass
+current-density-fixture:
+	@$(call CHECKS_TIMED,$(CURRENT_DENSITY) --def $(PROJECT_ROOT)/tests/fixtures/current_density/grid.def \
+	  --csv $(PROJECT_ROOT)/tests/fixtures/current_density/VDD.current.csv,current-density-fixture)
+
+# Expect a rail and a via over their limits to be named
+current-density-bad:
+	@mkdir -p $(CHECKS_OUT)/current_density_bad
+	@echo "current-density-bad: the fixture grid with tests/cases/current_density_excess, which must fail"
+	@$(call CHECKS_EXPECT_FAIL,$(CURRENT_DENSITY) --def $(PROJECT_ROOT)/tests/fixtures/current_density/grid.def \
+	  --csv $(CHECKS_CASES)/current_density_excess/VDD.current.csv,$(CHECKS_OUT)/current_density_bad/check.log,current-density-bad,FAIL VDD (Metal1 0.44 um wide|Via1 array of 4 cuts))
+
+# Idle power share on the synthesized netlist, from the workload run
+idle-power:
+	@$(call CHECKS_TIMED,$(IDLE_POWER) --files $(CHECKS_CELL_MODELS) $(addprefix $(PROJECT_ROOT)/,$(CHECKS_BENCH)) \
+	  --incdir $(addprefix $(PROJECT_ROOT)/,$(CHECKS_BENCH_INC)) --top godavari_tb \
+	  --plusargs '+test=workload +period_ns=8.5106' --out $(CHECKS_OUT)/idle_power,idle-power)
+
+# Expect a stand-in workload whose idle window is as busy as its full load to fail
+idle-power-bad:
+	@mkdir -p $(CHECKS_OUT)/idle_power_bad
+	@echo "idle-power-bad: the stand-in workload with $$(cat $(CHECKS_CASES)/idle_power_busy_idle.plusargs), which must fail"
+	@$(call CHECKS_EXPECT_FAIL,$(IDLE_POWER) --files $(CHECKS_CELL_MODELS) $(PROJECT_ROOT)/tests/idle_power_standin_tb.sv --top idle_power_standin_tb \
+	  --plusargs "$$(cat $(CHECKS_CASES)/idle_power_busy_idle.plusargs)" --out $(CHECKS_OUT)/idle_power_bad,$(CHECKS_OUT)/idle_power_bad/check.log,idle-power-bad,standard-cell power in idle is .* over 16%)
+
+# Every project check and every bad input, with a closing count
+CHECKS_ALL ?= check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
+  idle-power idle-power-bad current-density current-density-fixture current-density-bad \
+  swap-visibility swap-visibility-bad
+project-checks:
+	@passed=0; failed=0; \
+	for step in $(CHECKS_ALL); do \
+	  echo "project-checks: step $$step"; \
+	  if $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/project_checks.mk $$step; then \
+	    passed=$$((passed+1)); echo "project-checks: $$step passed"; \
+	  else failed=$$((failed+1)); echo "project-checks: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+include $(PROJECT_ROOT)/tools/project_checks.mk
