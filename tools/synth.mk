@@ -52,6 +52,8 @@ endif
 	@sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'$(lib)',)|; s|,]|]|" tools/eqcheck/godavari.yaml.in > $(EQ_DIR)/job.yaml
 ifeq ($(EQ_SCAN),1)
 	@echo "constants: {scan_en: 0}" >> $(EQ_DIR)/job.yaml
+	python3 tools/eqcheck/pass_pads.py $(EQ_DIR)/in/ref.v u_pad_scan_en
+	python3 tools/eqcheck/pass_pads.py $(EQ_DIR)/in/net.v u_pad_scan_en
 endif
 	@echo "eqcheck: proving $(EQ_NETLIST) against the RTL"
 	@cd $$(realpath $(EQ_DIR)) && start=$$(date +%s); \
