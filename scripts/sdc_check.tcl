@@ -39,6 +39,16 @@ foreach line [split $problems "\n"] {
   if {[string match "Warning:*" $line]} {
     set heading $line
   } elseif {[set name [string trim $line]] ne "" && $name ni $exempt} {
+    # Pass an endpoint that only the bounded ports reach, such as a reset
+    # synchronizer's input once test mode bypasses the release flops.
+    set pins [get_pins -quiet $name]
+    if {[llength $pins]} {
+      set starts [lmap start [get_fanin -to $pins -startpoints_only] { get_full_name $start }]
+      if {[llength $starts] && [llength [lmap start $starts { expr {$start in $exempt ? [continue] : $start} }]] == 0} {
+        puts "sdc_check: $name is reached only from bounded ports"
+        continue
+      }
+    }
     puts "sdc_check: $heading $name"
     incr found
   }

@@ -37,8 +37,13 @@ set_timing_derate -late 1.05 -net_delay
 # board drivers and loads
 # Drive every input pad, clocks included, as a mid-size buffer on the board
 # would. The pad cell itself drives the core side.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports -filter "direction == input" *]
 set_load 10.0 [all_outputs]
+
+# mdio is bidirectional, so the board load sits on its input side too, where a
+# mid-size buffer could not drive it. The PHY's driver is given as an edge of
+# 1 ns at the pin.
+set_input_transition 1.0 [get_ports mdio]
 
 # rmii and sync
 # Count port delays from the clock's edge at its own pin, as the board budgets
