@@ -6,6 +6,7 @@ module bank_port #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  output logic        clock_request,
   input  logic        bank_select,
 
   // trunk access
@@ -55,9 +56,11 @@ module bank_port #(
   // Gate the clock
   // The clock runs for an access and for the capture in the cycle after a
   // read. BIST keeps it running from entry to exit.
+  assign clock_request = sram_en | read_last | bist_en;
+
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      ((sram_en | read_last | bist_en) | !rst_n),
+    .enable      (clock_request | !rst_n),
     .test_enable (test_mode),
     .gclk        (gclk)
   );

@@ -7,6 +7,7 @@ module branch_engine #(
   input  logic        rst_n,
   input  logic        core_rst_n,
   input  logic        test_mode,
+  output logic        clock_request,
 
   // configuration
   input  logic        cycle_enable,
@@ -112,6 +113,10 @@ module branch_engine #(
   logic        return_done;
   logic        return_clean;
   logic        return_match;
+
+  // Report activity only out of reset, so that a branch held in software
+  // reset lets the core clock stop
+  assign clock_request = rst_n & (cycle_active | cycle_event | swap_request | !ready);
 
   clock_gate u_clock_gate (
     .clk         (clk),

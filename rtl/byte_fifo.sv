@@ -9,6 +9,8 @@ module byte_fifo #(
 
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             write_wake,
+  output logic             write_clock_request,
   input  logic             write,
   input  logic [WIDTH-1:0] write_data,
   output logic             full,
@@ -16,6 +18,8 @@ module byte_fifo #(
 
   input  logic             read_clk,
   input  logic             read_rst_n,
+  input  logic             read_wake,
+  output logic             read_clock_request,
   input  logic             read,
   output logic [WIDTH-1:0] read_data,
   output logic             empty,
@@ -27,6 +31,8 @@ module byte_fifo #(
   // clock still empties both sides. A side holds its pointer at zero while
   // its own flush or the other side's flush is seen.
 
+  logic             write_side_clk;
+  logic             write_settling;
   logic             write_flush;
   logic             write_peer_flush;
   logic             write_peer_held;
@@ -40,6 +46,8 @@ module byte_fifo #(
   logic [ABITS:0]   write_level;
   logic             write_accept;
 
+  logic             read_side_clk;
+  logic             read_settling;
   logic             read_flush;
   logic             read_peer_flush;
   logic             read_peer_held;
@@ -64,16 +72,44 @@ module byte_fifo #(
     return binary;
   endfunction
 
+  // Gate each side's control flops
+  // A side requests its clock while it moves its pointer, while a flush
+  // handshake it takes part in is open, and, on the write side, while entries
+  // wait unread; a side in reset requests nothing. The other domain's requests
+  // come back synchronized as the wake input, so that the synchronizers follow
+  // every pointer and flag of the other side.
+  assign write_settling = write_flush | write_echo | write_echo_late | (write_peer_held ^ write_peer_flush)
+                        | (write_hold & (write_binary != '0));
+  assign write_clock_request = write_rst_n & (write_accept | write_settling | (write_gray != write_read_gray));
+
+  clock_gate u_write_side_gate (
+    .clk         (write_clk),
+    .enable      ((write_clock_request | write_wake) | !write_rst_n),
+    .test_enable (test_mode),
+    .gclk        (write_side_clk)
+  );
+
+  assign read_settling = read_flush | read_echo | read_echo_late | (read_peer_held ^ read_peer_flush)
+                       | (read_hold & (read_binary != '0));
+  assign read_clock_request = read_rst_n & (read_accept | read_settling | ~empty);
+
+  clock_gate u_read_side_gate (
+    .clk         (read_clk),
+    .enable      ((read_clock_request | read_wake) | !read_rst_n),
+    .test_enable (test_mode),
+    .gclk        (read_side_clk)
+  );
+
   // Cross flush flags and their echoes
   sync_2ff #(.WIDTH(2)) u_write_sync (
-    .clk   (write_clk),
+    .clk   (write_side_clk),
     .rst_n (write_rst_n),
     .d     ({read_flush, read_peer_held}),
     .q     ({write_peer_flush, write_echo})
   );
 
   sync_2ff #(.WIDTH(2)) u_read_sync (
-    .clk   (read_clk),
+    .clk   (read_side_clk),
     .rst_n (read_rst_n),
     .d     ({write_flush, write_peer_held}),
     .q     ({read_peer_flush, read_echo})
@@ -81,14 +117,14 @@ module byte_fifo #(
 
   // Cross Gray pointers
   sync_2ff #(.WIDTH(ABITS + 1)) u_write_pointer_sync (
-    .clk   (write_clk),
+    .clk   (write_side_clk),
     .rst_n (write_rst_n),
     .d     (read_gray),
     .q     (write_read_gray)
   );
 
   sync_2ff #(.WIDTH(ABITS + 1)) u_read_pointer_sync (
-    .clk   (read_clk),
+    .clk   (read_side_clk),
     .rst_n (read_rst_n),
     .d     (write_gray),
     .q     (read_write_gray)
@@ -97,7 +133,7 @@ module byte_fifo #(
   // Write side flush handshake
   // The echo is taken one cycle late, so that the other side's pointer, which
   // went to zero in the same cycle as its echo rose, has crossed too.
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
+  always_ff @(posedge write_side_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_flush <= 1'b1;
       write_peer_held <= 1'b0;
@@ -121,7 +157,7 @@ module byte_fifo #(
   assign write_binary_next = write_binary + 1'b1;
 
   // Advance write pointer
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
+  always_ff @(posedge write_side_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_binary <= '0;
       write_gray <= '0;
@@ -140,7 +176,7 @@ module byte_fifo #(
     logic [WIDTH-1:0] word;
 
     clock_gate u_entry_gate (
-      .clk         (write_clk),
+      .clk         (write_side_clk),
       .enable      (write_accept && write_binary[ABITS-1:0] == ABITS'(entry)),
       .test_enable (test_mode),
       .gclk        (entry_clk)
@@ -154,7 +190,7 @@ module byte_fifo #(
   end
 
   // Read side flush handshake
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
+  always_ff @(posedge read_side_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_flush <= 1'b1;
       read_peer_held <= 1'b0;
@@ -175,7 +211,7 @@ module byte_fifo #(
   assign read_data = memory[read_binary[ABITS-1:0]];
 
   // Advance read pointer
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
+  always_ff @(posedge read_side_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= '0;
       read_gray <= '0;

@@ -7,10 +7,14 @@ module dc_unit (
   input  logic        rx_sof,
   input  logic        trunk_sof,
   output logic        sync_out,
+  input  logic        ref_wake,
+  output logic        ref_clock_request,
 
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        test_mode,
+  input  logic        core_wake,
+  output logic        core_clock_request,
   input  logic        write_valid,
   input  logic [2:0]  write_select,
   input  logic [63:0] write_data,
@@ -48,7 +52,14 @@ module dc_unit (
   logic [31:0] fraction_next;
   logic        fraction_carry;
   logic [5:0]  low_next;
-  logic [58:0] high_plus_one;
+  logic        middle_carry;
+  logic        high_carry;
+  logic [4:0]  time_low;
+  logic [4:0]  time_middle;
+  logic [53:0] time_high;
+  logic        time_middle_clk;
+  logic        time_high_clk;
+  logic        queue_read_request;
 
   logic [63:0] offset;
   logic [31:0] drift;
@@ -92,6 +103,7 @@ module dc_unit (
 
   // core_clk side
   logic        queue_full;
+  logic        queue_write_request;
   logic [3:0]  seen;
   logic [3:0]  seen_last;
   logic        sync_rise;
@@ -127,19 +139,23 @@ module dc_unit (
     .WIDTH (67),
     .DEPTH (4)
   ) u_write_queue (
-    .test_mode   (test_mode),
-    .write_clk   (core_clk),
-    .write_rst_n (core_rst_n),
-    .write       (write_valid),
-    .write_data  ({write_select, write_data}),
-    .full        (),
-    .almost_full (queue_full),
-    .read_clk    (ref_clk),
-    .read_rst_n  (ref_rst_n),
-    .read        (queue_pop),
-    .read_data   (queue_word),
-    .empty       (queue_empty),
-    .read_level  ()
+    .test_mode           (test_mode),
+    .write_clk           (core_clk),
+    .write_rst_n         (core_rst_n),
+    .write_wake          (core_wake),
+    .write_clock_request (queue_write_request),
+    .write               (write_valid),
+    .write_data          ({write_select, write_data}),
+    .full                (),
+    .almost_full         (queue_full),
+    .read_clk            (ref_clk),
+    .read_rst_n          (ref_rst_n),
+    .read_wake           (ref_wake),
+    .read_clock_request  (queue_read_request),
+    .read                (queue_pop),
+    .read_data           (queue_word),
+    .empty               (queue_empty),
+    .read_level          ()
   );
 
   // Take writes only while both sides are out of reset and two entries are free
@@ -148,22 +164,53 @@ module dc_unit (
   // ref_clk side
 
   // Advance local time by 20 ns plus drift
-  // Local time runs on the free ref_clk, as do the synchronizers; every other
-  // register of the unit has a clock gate.
-  // The step is 19 to 21 ns, so the bits above bit 4 gain at most one. Their
-  // increment is formed beside the fraction add and only selected by its carry,
-  // which keeps the 96-bit sum from becoming one chain.
+  // Only the fraction and bits 4:0 of local time run on the free ref_clk. The
+  // step is 19 to 21 ns, so the bits above bit 4 gain at most one, and they
+  // count on their own clock gates: bits 9:5 on each carry out of bit 4, bits
+  // 63:10 on each carry out of bit 9, about one ref_clk cycle in fifty.
   assign {fraction_carry, fraction_next} = {1'b0, local_fraction} + {1'b0, drift};
-  assign low_next = {1'b0, local_ns[4:0]} + 6'd19 + {5'd0, fraction_carry} + {5'd0, ~drift[31]};
-  assign high_plus_one = local_ns[63:5] + 59'd1;
+  assign low_next = {1'b0, time_low} + 6'd19 + {5'd0, fraction_carry} + {5'd0, ~drift[31]};
+  assign middle_carry = low_next[5];
+  assign high_carry = low_next[5] & (&time_middle);
+  assign local_ns = {time_high, time_middle, time_low};
 
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
     if (!ref_rst_n) begin
       local_fraction <= 32'd0;
-      local_ns <= 64'd0;
+      time_low <= 5'd0;
     end else begin
       local_fraction <= fraction_next;
-      local_ns <= {low_next[5] ? high_plus_one : local_ns[63:5], low_next[4:0]};
+      time_low <= low_next[4:0];
+    end
+  end
+
+  clock_gate u_time_middle_gate (
+    .clk         (ref_clk),
+    .enable      (middle_carry | !ref_rst_n),
+    .test_enable (test_mode),
+    .gclk        (time_middle_clk)
+  );
+
+  always_ff @(posedge time_middle_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      time_middle <= 5'd0;
+    end else begin
+      time_middle <= time_middle + 5'd1;
+    end
+  end
+
+  clock_gate u_time_high_gate (
+    .clk         (ref_clk),
+    .enable      (high_carry | !ref_rst_n),
+    .test_enable (test_mode),
+    .gclk        (time_high_clk)
+  );
+
+  always_ff @(posedge time_high_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      time_high <= 54'd0;
+    end else begin
+      time_high <= time_high + 54'd1;
     end
   end
 
@@ -342,6 +389,14 @@ module dc_unit (
     end
   end
 
+  // Report ref_clk activity that the core side must follow
+  // An enabled SYNC keeps the core awake, since its pulse comes without
+  // warning; a capture follows the port's carrier by the preamble. A reset of
+  // this side wakes the core side too, so that the queue's core side sees it
+  // and stops taking writes.
+  assign ref_clock_request = !ref_rst_n | queue_read_request | sync_enable | sync_out | capture | tx_captured
+                           | rx_captured | trunk_captured;
+
   // Capture system time at each start of frame
   clock_gate u_tx_capture_gate (
     .clk         (ref_clk),
@@ -395,6 +450,7 @@ module dc_unit (
   assign rx_publish = rx_fresh & ~frame_in_process;
 
   assign core_event_enable = (|(seen ^ seen_last)) | cycle_event | tx_publish | rx_publish;
+  assign core_clock_request = queue_write_request | core_event_enable | snapshot_load;
 
   clock_gate u_core_event_gate (
     .clk         (core_clk),

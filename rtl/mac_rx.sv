@@ -4,6 +4,7 @@ module mac_rx (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  output logic        clock_request,
 
   output logic        fifo_read,
   input  logic [10:0] fifo_data,
@@ -53,6 +54,7 @@ module mac_rx (
 
   // Run only while bytes are in flight
   assign mac_enable = ~fifo_empty | entry_valid | check_valid | rx_valid;
+  assign clock_request = mac_enable;
 
   clock_gate u_mac_gate (
     .clk         (clk),

@@ -4,6 +4,7 @@ module mac_tx (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       test_mode,
+  output logic       clock_request,
 
   input  logic       tx_valid,
   input  logic [7:0] tx_data,
@@ -46,6 +47,7 @@ module mac_tx (
 
   // Run only while a frame is offered or under way
   assign mac_enable = tx_valid | (state != IDLE);
+  assign clock_request = mac_enable;
 
   clock_gate u_mac_gate (
     .clk         (clk),

@@ -4,6 +4,7 @@ module mbist (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  output logic         clock_request,
   input  logic         bist_request,
 
   // broadcast BIST access
@@ -56,9 +57,11 @@ module mbist (
   logic        expect_b;
   logic [9:0]  mismatch;
 
+  assign clock_request = state != IDLE || bist_request;
+
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      ((state != IDLE || bist_request) | !rst_n),
+    .enable      (clock_request | !rst_n),
     .test_enable (test_mode),
     .gclk        (gclk)
   );

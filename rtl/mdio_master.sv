@@ -4,6 +4,7 @@ module mdio_master (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  output logic        clock_request,
 
   input  logic        start,
   input  logic        write,
@@ -38,6 +39,7 @@ module mdio_master (
 
   // Run only during a transaction
   assign mdio_enable = busy | start;
+  assign clock_request = mdio_enable;
 
   clock_gate u_mdio_gate (
     .clk         (clk),

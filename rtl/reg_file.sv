@@ -6,6 +6,7 @@ module reg_file #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  output logic             clock_request,
 
   // register access
   input  logic             reg_read,
@@ -156,6 +157,7 @@ module reg_file #(
   logic       count_event;
 
   assign count_event = rx_drop || rx_error || frame_processed || frame_overrun;
+  assign clock_request = reg_read || reg_write || post_pending || count_event;
 
   clock_gate u_access_clock_gate (
     .clk         (clk),

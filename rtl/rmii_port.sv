@@ -5,6 +5,7 @@ module rmii_port (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        core_rst_n,
+  output logic        clock_request,
 
   input  logic [1:0]  rxd,
   input  logic        crs_dv,
@@ -80,6 +81,7 @@ module rmii_port (
 
   // Run the port clock only around traffic
   assign port_enable = crs_dv_pin | rx_busy | rx_fifo_write | tx_active | (|tx_gap) | ~tx_fifo_empty;
+  assign clock_request = port_enable;
 
   clock_gate u_port_gate (
     .clk         (clk),

@@ -4,6 +4,7 @@ module swap_ctrl (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+  output logic clock_request,
   input  logic swap_request,
   input  logic trunk_busy,
   output logic bank_select,
@@ -14,6 +15,7 @@ module swap_ctrl (
   logic gclk;
 
   assign swap_wanted = swap_request | swap_pending;
+  assign clock_request = swap_wanted;
 
   clock_gate u_clock_gate (
     .clk         (clk),

@@ -4,6 +4,7 @@ module trunk_buffers (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  output logic        clock_request,
 
   // receive stream
   input  logic        rx_valid,
@@ -103,6 +104,7 @@ module trunk_buffers (
   assign activity = rx_valid || rx_active || rx_closing || pending_valid || owner[0] != EMPTY ||
                     owner[1] != EMPTY || tx_active || bist_en || access_tail || frame_checked ||
                     rx_error || rx_drop;
+  assign clock_request = activity;
 
   clock_gate u_clock_gate (
     .clk         (clk),

@@ -4,6 +4,7 @@ module trunk_engine (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  output logic         clock_request,
 
   // frame hand-over
   input  logic         frame_ready,
@@ -150,9 +151,11 @@ module trunk_engine (
   logic [3:0]  hold_mask;
 
   // Gate the clock
+  assign clock_request = frame_ready || state != IDLE || frame_processed || buffer_en;
+
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      ((frame_ready || state != IDLE || frame_processed || buffer_en) | !rst_n),
+    .enable      (clock_request | !rst_n),
     .test_enable (test_mode),
     .gclk        (gclk)
   );

@@ -6,6 +6,7 @@ module window_table #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  output logic        clock_request,
 
   input  logic [29:0] logical_word,
   input  logic        lookup_valid,
@@ -38,6 +39,8 @@ module window_table #(
   logic        window_enable [WINDOWS];
 
   // Gate the table clock on writes and the result clock on lookups
+  assign clock_request = window_write | lookup_valid;
+
   clock_gate u_table_clock_gate (
     .clk         (clk),
     .enable      (window_write | !rst_n),

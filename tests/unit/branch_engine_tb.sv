@@ -60,6 +60,7 @@ module branch_engine_tb;
   logic [15:0] dirty_count;
   logic [15:0] timeout_count;
   logic        led_link;
+  logic        clock_request;
 
   int          passed = 0;
   int          failed = 0;

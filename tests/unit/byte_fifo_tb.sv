@@ -41,6 +41,10 @@ module byte_fifo_tb;
     logic [15:0] read_data;
     logic        empty;
     logic [4:0]  read_level;
+    logic        write_clock_request;
+    logic        read_clock_request;
+    logic [1:0]  write_wake = 2'b00;
+    logic [1:0]  read_wake = 2'b00;
 
     int          next_value = 1;
     int          last_read = 0;
@@ -63,19 +67,32 @@ module byte_fifo_tb;
       .WIDTH (16),
       .DEPTH (16)
     ) dut (
-      .test_mode   (1'b0),
-      .write_clk   (write_clk),
-      .write_rst_n (write_rst_n),
-      .write       (write),
-      .write_data  (write_data),
-      .full        (full),
-      .read_clk    (read_clk),
-      .read_rst_n  (read_rst_n),
-      .read        (read),
-      .read_data   (read_data),
-      .empty       (empty),
-      .read_level  (read_level)
+      .test_mode           (1'b0),
+      .write_clk           (write_clk),
+      .write_rst_n         (write_rst_n),
+      .write_wake          (write_wake[1]),
+      .write_clock_request (write_clock_request),
+      .write               (write),
+      .write_data          (write_data),
+      .full                (full),
+      .read_clk            (read_clk),
+      .read_rst_n          (read_rst_n),
+      .read_wake           (read_wake[1]),
+      .read_clock_request  (read_clock_request),
+      .read                (read),
+      .read_data           (read_data),
+      .empty               (empty),
+      .read_level          (read_level)
     );
+
+    // Wake each side from the other's clock request, two of its own edges late as in the core
+    always @(posedge write_clk) begin
+      write_wake <= {write_wake[0], read_clock_request};
+    end
+
+    always @(posedge read_clk) begin
+      read_wake <= {read_wake[0], write_clock_request};
+    end
 
     // Write numbers at random
     always @(negedge write_clk) begin

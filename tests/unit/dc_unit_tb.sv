@@ -30,6 +30,10 @@ module dc_unit_tb;
   logic [63:0] rx_timestamp;
   logic        domain_ready;
   logic        cycle_event;
+  logic        ref_clock_request;
+  logic        core_clock_request;
+  logic [1:0]  ref_wake = 2'b00;
+  logic [1:0]  core_wake = 2'b00;
 
   int burst_gap = 3;
   // Assert reset with an edge, so that four-state simulation sees it
@@ -43,28 +47,41 @@ module dc_unit_tb;
   always #4.2553 core_clk = ~core_clk;
 
   dc_unit dut (
-    .ref_clk          (ref_clk),
-    .ref_rst_n        (ref_rst_n),
-    .tx_sof           (tx_sof),
-    .rx_sof           (rx_sof),
-    .trunk_sof        (trunk_sof),
-    .sync_out         (sync_out),
-    .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
-    .test_mode        (1'b0),
-    .write_valid      (write_valid),
-    .write_select     (write_select),
-    .write_data       (write_data),
-    .snapshot_load    (snapshot_load),
-    .snapshot_buffer  (snapshot_buffer),
-    .read_buffer      (read_buffer),
-    .frame_in_process (frame_in_process),
-    .system_time      (system_time),
-    .tx_timestamp     (tx_timestamp),
-    .rx_timestamp     (rx_timestamp),
-    .domain_ready     (domain_ready),
-    .cycle_event      (cycle_event)
+    .ref_clk            (ref_clk),
+    .ref_rst_n          (ref_rst_n),
+    .tx_sof             (tx_sof),
+    .rx_sof             (rx_sof),
+    .trunk_sof          (trunk_sof),
+    .sync_out           (sync_out),
+    .ref_wake           (ref_wake[1]),
+    .ref_clock_request  (ref_clock_request),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .test_mode          (1'b0),
+    .core_wake          (core_wake[1]),
+    .core_clock_request (core_clock_request),
+    .write_valid        (write_valid),
+    .write_select       (write_select),
+    .write_data         (write_data),
+    .snapshot_load      (snapshot_load),
+    .snapshot_buffer    (snapshot_buffer),
+    .read_buffer        (read_buffer),
+    .frame_in_process   (frame_in_process),
+    .system_time        (system_time),
+    .tx_timestamp       (tx_timestamp),
+    .rx_timestamp       (rx_timestamp),
+    .domain_ready       (domain_ready),
+    .cycle_event        (cycle_event)
   );
+
+  // Wake each side from the other's clock request, two of its own edges late as in the core
+  always @(posedge ref_clk) begin
+    ref_wake <= {ref_wake[0], core_clock_request};
+  end
+
+  always @(posedge core_clk) begin
+    core_wake <= {core_wake[0], ref_clock_request};
+  end
 
   task automatic check(input bit condition, input string what);
     if (condition) begin

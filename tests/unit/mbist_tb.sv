@@ -16,6 +16,7 @@ module mbist_tb;
   logic         clear_done;
   logic         bist_done;
   logic         bist_fail;
+  logic         clock_request;
 
   // functional side of all ten memories
   logic         en = 1'b0;

@@ -69,34 +69,62 @@ module rmii_port_tb;
     .tx_sof        (tx_sof)
   );
 
+  logic       rx_write_request;
+  logic       rx_read_request;
+  logic       tx_write_request;
+  logic       tx_read_request;
+  logic [1:0] rx_write_wake = 2'b00;
+  logic [1:0] rx_read_wake = 2'b00;
+  logic [1:0] tx_write_wake = 2'b00;
+  logic [1:0] tx_read_wake = 2'b00;
+
+  // Wake each FIFO side from the other's clock request, two of its own edges late as in the core
+  always @(posedge ref_clk) begin
+    rx_write_wake <= {rx_write_wake[0], rx_read_request};
+    tx_read_wake <= {tx_read_wake[0], tx_write_request};
+  end
+
+  always @(posedge core_clk) begin
+    rx_read_wake <= {rx_read_wake[0], rx_write_request};
+    tx_write_wake <= {tx_write_wake[0], tx_read_request};
+  end
+
   byte_fifo #(.WIDTH(11), .DEPTH(16)) u_rx_fifo (
-    .test_mode   (1'b0),
-    .write_clk   (ref_clk),
-    .write_rst_n (ref_rst_n),
-    .write       (rx_fifo_write),
-    .write_data  (rx_fifo_data),
-    .full        (),
-    .read_clk    (core_clk),
-    .read_rst_n  (port_rst_n),
-    .read        (rx_read),
-    .read_data   (rx_read_data),
-    .empty       (rx_empty),
-    .read_level  ()
+    .test_mode           (1'b0),
+    .write_clk           (ref_clk),
+    .write_rst_n         (ref_rst_n),
+    .write_wake          (rx_write_wake[1]),
+    .write_clock_request (rx_write_request),
+    .write               (rx_fifo_write),
+    .write_data          (rx_fifo_data),
+    .full                (),
+    .read_clk            (core_clk),
+    .read_rst_n          (port_rst_n),
+    .read_wake           (rx_read_wake[1]),
+    .read_clock_request  (rx_read_request),
+    .read                (rx_read),
+    .read_data           (rx_read_data),
+    .empty               (rx_empty),
+    .read_level          ()
   );
 
   byte_fifo #(.WIDTH(10), .DEPTH(16)) u_tx_fifo (
-    .test_mode   (1'b0),
-    .write_clk   (core_clk),
-    .write_rst_n (port_rst_n),
-    .write       (tx_write),
-    .write_data  (tx_write_data),
-    .full        (tx_full),
-    .read_clk    (ref_clk),
-    .read_rst_n  (ref_rst_n),
-    .read        (tx_fifo_read),
-    .read_data   (tx_fifo_data),
-    .empty       (tx_fifo_empty),
-    .read_level  (tx_fifo_level)
+    .test_mode           (1'b0),
+    .write_clk           (core_clk),
+    .write_rst_n         (port_rst_n),
+    .write_wake          (tx_write_wake[1]),
+    .write_clock_request (tx_write_request),
+    .write               (tx_write),
+    .write_data          (tx_write_data),
+    .full                (tx_full),
+    .read_clk            (ref_clk),
+    .read_rst_n          (ref_rst_n),
+    .read_wake           (tx_read_wake[1]),
+    .read_clock_request  (tx_read_request),
+    .read                (tx_fifo_read),
+    .read_data           (tx_fifo_data),
+    .empty               (tx_fifo_empty),
+    .read_level          (tx_fifo_level)
   );
 
   logic       mac_write;

@@ -9,6 +9,7 @@ module swap_ctrl_tb;
   logic trunk_busy = 1'b0;
   logic bank_select;
   logic swap_pending;
+  logic clock_request;
 
   logic model_select;
   logic model_pending;
