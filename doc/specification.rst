@@ -314,10 +314,25 @@ Clock tree and idle power
 
 Both trees start at the north pads and are balanced over the die, since the
 RMII port registers on three sides are held to the pin budgets and to each
-other's skew. In idle, with all ports silent, only the four DC time
-accumulators, the start-of-frame detectors, the FIFO pointer synchronizers and
-the clock gate enables are clocked. Register and window-table clocks run only
-on writes. The target is standard-cell power in idle at most 16% of full load,
+other's skew. The ``core_clk`` tree starts behind one clock gate next to the
+pad, ``u_core_clock_gate``, so the whole tree stops in idle. Register and
+window-table clocks run only on writes.
+
+Every unit drives ``clock_request``, its gate enables without the reset term.
+The core registers the OR of the ``core_clk`` requests as ``core_busy``, and
+the ``ref_clk`` side registers its ports', FIFO sides' and DC units' requests
+as ``ref_busy``. Each flag crosses to the other domain in a ``sync_2ff``. The
+core gate opens on ``core_busy``, on ``ref_busy`` from the other side and on
+the BIST request. Each FIFO side and each DC write queue side has its own gate,
+opened by its own request or the other domain's flag. A receive frame wakes the
+core from ``crs_dv``, 32 di-bits before its first byte. An enabled SYNC keeps
+the core awake, since its pulse comes without warning.
+
+In idle, with all ports silent and SYNC off, only these stay clocked: the DC
+time fractions, bits 4:0 of each time accumulator (the bits above count on
+carry gates), the RMII pin registers and port reset synchronizers, the reset,
+BIST and wake synchronizers, ``core_busy`` and ``ref_busy``. That comes to 190
+flops. The target is standard-cell power in idle at most 16% of full load,
 from two windows of the workload run.
 
 Scan and BIST

@@ -25,6 +25,17 @@ Conventions
 * Every clock gate is also open while its unit is in reset. A flop behind a
   closed gate would otherwise keep its start state in a two-state simulation,
   where a reset that is low from time zero has no edge.
+* Every unit with a clock gate drives ``clock_request``: its gate enables,
+  without the reset term. A FIFO side or branch engine in reset requests
+  nothing, so that a branch held in software reset lets the core clock stop.
+  ``godavari_core`` collects the requests into the gate at the root of the
+  ``core_clk`` tree. ``byte_fifo`` drives ``write_clock_request`` and
+  ``read_clock_request`` and takes ``write_wake`` and ``read_wake``. The
+  ``ref_clk`` half of ``dc_unit`` drives ``ref_clock_request`` and takes
+  ``ref_wake``; the ``core_clk`` half drives ``core_clock_request`` and takes
+  ``core_wake``. A wake is the other domain's requests, registered and
+  synchronized, and it keeps a side's synchronizers running while the other
+  side moves.
 
 Wrappers
 --------
