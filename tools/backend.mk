@@ -1,0 +1,53 @@
+# Layout flow from the clock tree to the GDS on the router
+
+BACKEND_CONFIG := $(LAYOUT_ROOT)/flow/config.mk
+config_value = $(shell sed -n 's/^export $(1) = //p' $(BACKEND_CONFIG))
+
+# Bound the skew, which the router's tree builder would otherwise spend on timing.
+# CTS_ARGS replaces the flow's own tree options, so the cluster size and buffer
+# distance of the layout settings are repeated here.
+CTS_MAX_SKEW ?= 0.25
+ROUTER_CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(call config_value,CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(call config_value,CTS_BUF_DISTANCE) \
+  -max_skew $(CTS_MAX_SKEW)
+ORFS_BACKEND = $(ORFS) CTS_ARGS="$(ROUTER_CTS_ARGS)"
+
+FINAL_DIR := $(FLOW_WORK)/results/final
+FINAL_DEF := $(FINAL_DIR)/godavari_chip.def
+FINAL_GDS := $(FINAL_DIR)/godavari_chip.gds
+
+# The flow tracks its inputs but not the scripts of its hooks: drop a stage
+# that is older than one of its hooks, so that it is built again.
+STAGE_HOOKS = 4_1_cts:cts_repair.tcl,modes.tcl 5_1_grt:global_route.tcl,modes.tcl
+drop-stale:
+	@for entry in $(STAGE_HOOKS); do stage=$${entry%%:*}; \
+	  for hook in $$(echo $${entry#*:} | tr , ' '); do \
+	    if [ -f $(FLOW_RESULTS)/$$stage.odb ] && [ $(LAYOUT_ROOT)/flow/$$hook -nt $(FLOW_RESULTS)/$$stage.odb ]; then \
+	      echo "drop-stale: flow/$$hook is newer than $$stage.odb"; rm -f $(FLOW_RESULTS)/$$stage.odb; fi; \
+	  done; done
+
+.PHONY: drop-stale cts grt route finish layout-picture
+
+cts: drop-stale
+	$(ORFS_BACKEND) cts
+
+# Global route alone, to judge a change before detailed routing
+grt: drop-stale
+	$(ORFS_BACKEND) grt
+
+route: drop-stale
+	$(ORFS_BACKEND) route
+
+# Final DEF from the router's database, then the merged GDS with seal ring and fill
+finish: drop-stale
+	$(ORFS_BACKEND) finish
+	mkdir -p $(FINAL_DIR)/work
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	@echo "finish: $(FINAL_DEF) written from the router's database"
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/flow/finish_gds.py $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS) --work $(FINAL_DIR)/work
+
+# Picture of the final layout for the README
+layout-picture:
+	cd $(FINAL_DIR) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(LAYOUT_ROOT)/doc/layout.png \
+	  LAYOUT_RESOLUTION=4.0 openroad -exit -threads 4 $(LAYOUT_ROOT)/flow/layout_image.tcl
