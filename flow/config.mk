@@ -4,7 +4,7 @@
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = godavari_chip
 export DESIGN_NICKNAME = godavari
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 7
 
 # Netlist and constraints
@@ -44,8 +44,23 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
 # Clock tree and repair
+# The Liberty fanout limit of 8 binds the clock tree too, so the leaf clusters
+# stay at 8 sinks. Repair waits for the constraints to be read again with the
+# tree built (cts_repair.tcl), since the port budgets follow the tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/cts_repair.tcl
+export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Fill cells
+# Decap cells break rule M1.b of the kit's deck, so the rows get plain fill.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -9,5 +9,6 @@ read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x
 read_def $::env(LAYOUT_DEF)
 
 # Draw the whole die
-save_image -resolution 2.2 $::env(LAYOUT_IMAGE)
+set resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 2.2}]
+save_image -resolution $resolution $::env(LAYOUT_IMAGE)
 puts "layout_image: $::env(LAYOUT_DEF) drawn in $::env(LAYOUT_IMAGE)"

@@ -1,0 +1,247 @@
+# Seal ring and fill
+
+import argparse
+import multiprocessing
+import os
+import subprocess
+import time
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("merged", help="GDS from the flow's merge")
+parser.add_argument("output", help="GDS with seal ring and fill")
+parser.add_argument("--work", required=True, help="folder for the steps between")
+parser.add_argument("--tile", type=float, default=300.0, help="side of the square tiles that fill works in, um")
+parser.add_argument("--jobs", type=int, default=4, help="layers filled at once")
+args = parser.parse_args()
+
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
+started = time.time()
+
+
+def say(message):
+    print(f"finish_gds: {message} ({time.time() - started:.0f} s)", flush=True)
+
+
+# Add the kit's seal ring over the whole die
+layout = db.Layout()
+layout.read(args.merged)
+die = layout.top_cell().dbbox()
+say(f"read {args.merged}, top {layout.top_cell().name}, die {die.width():.2f} x {die.height():.2f} um")
+sealed = os.path.join(args.work, "sealed.gds")
+environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=os.path.join(kit, "libs.tech", "klayout"))
+subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(kit, "libs.tech", "klayout", "tech", "scripts", "sealring.py"),
+                "-rd", f"width={die.width()}", "-rd", f"height={die.height()}",
+                "-rd", f"input={args.merged}", "-rd", f"output={sealed}"],
+               env=environment, check=True, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+layout = db.Layout()
+layout.read(sealed)
+top = layout.top_cell()
+say(f"seal ring added in {sealed}")
+
+
+def um(value):
+    return int(round(value / layout.dbu))
+
+
+def layer(number, datatype=0):
+    return layout.layer(number, datatype)
+
+
+# Keep fill out of the SRAMs and bond pads, out of the pads below Metal1, and inside the seal ring
+def cells_named(prefixes):
+    found = db.Region()
+    indexes = []
+    for instance in top.each_inst():
+        if layout.cell(instance.cell_index).name.startswith(prefixes):
+            found.insert(instance.bbox())
+            if instance.cell_index not in indexes:
+                indexes.append(instance.cell_index)
+    return found.merged(), indexes
+
+
+# Keep each fill a little off the outlines of the cells it leaves out, since their shapes reach the edge.
+macros, macro_cells = cells_named(("bondpad", "RM_IHPSG13"))
+pads, pad_cells = cells_named(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad", "RM_IHPSG13"))
+macros_near = macros.sized(um(1.0))
+macros_far = macros.sized(um(5.0))
+pads = pads.sized(um(1.5))
+# Snap the inside of the seal ring, whose corners are cut at 45 degrees, to the 5 nm drawing grid.
+frame = db.Region(top.begin_shapes_rec(layer(39, 0))).holes().snapped(um(0.005), um(0.005))
+if frame.is_empty():
+    raise SystemExit("finish_gds: the seal ring has no EdgeSeal ring to fill inside")
+say(f"inside the seal ring {frame.area() * layout.dbu ** 2 / 1e6:.3f} mm2, metal fill area "
+    f"{(frame - macros).area() * layout.dbu ** 2 / 1e6:.3f} mm2, device fill area {(frame - pads).area() * layout.dbu ** 2 / 1e6:.3f} mm2")
+
+
+def shapes(window, number, datatype=0, left_out=()):
+    """Shapes of a layer near a window, leaving out the insides of some cells."""
+    iterator = top.begin_shapes_rec_touching(layer(number, datatype), window)
+    if left_out:
+        iterator.unselect_cells(list(left_out))
+    return db.Region(iterator) & db.Region(window)
+
+
+def ring(region, distance):
+    return region.sized(um(distance)) - region.sized(-um(distance))
+
+
+# Keep-outs by the kit's fill rules: space to the drawn layers, rings along the well edges
+def activ_keepout(window):
+    def near(number, datatype=0):
+        return shapes(window, number, datatype, pad_cells)
+    return (near(1).sized(um(0.42)) + (near(5) + near(6)).sized(um(1.1))
+            + ring(near(31), 1.0) + near(32).sized(um(1.0))
+            + near(26).sized(um(1.0)) + ring(near(46, 21), 1.5) + near(1, 23))
+
+
+def gatpoly_keepout(window):
+    def near(number, datatype=0):
+        return shapes(window, number, datatype, pad_cells)
+    drawn = near(1) + near(5) + near(6) + near(14) + near(7, 21) + near(28)
+    return (drawn.sized(um(1.1)) + ring(near(31), 1.1) + near(32).sized(um(1.1))
+            + near(26).sized(um(1.1)) + near(5, 23))
+
+
+def device_keepout(window):
+    return activ_keepout(window) + gatpoly_keepout(window)
+
+
+def metal_keepout(number, space, trans_space):
+    def keepout(window):
+        def near(other, datatype=0):
+            return shapes(window, other, datatype, macro_cells)
+        return (near(number) + near(number, 2)).sized(um(space)) + near(number, 23) + near(26).sized(um(trans_space))
+    return keepout
+
+
+def pattern(target, name, boxes, width, height):
+    """A fill cell of (layer, x0, y0, x1, y1) boxes, and its pitch box of width x height."""
+    cell = target.create_cell(f"godavari_fill_{name}")
+    for number, *corners in boxes:
+        cell.shapes(target.layer(number, 22)).insert(db.Box(*[um(value) for value in corners]))
+    return cell.cell_index(), db.Box(0, 0, um(width), um(height))
+
+
+def box_pattern(number, width, height, space):
+    """One box with half the space on each side, and that space."""
+    half = space / 2
+    return [(number, half, half, half + width, half + height)], width + space, height + space, space
+
+
+# Activ and GatPoly fill go together on a 5 um pitch: an Activ square crossed by two
+# GatPoly bars that end 0.18 um past it (GFil.j), and a bar in the gap to the next square.
+# GatPoly fill stands 0.8 um apart (GFil.c) and Activ fill 1.6 um.
+device_pattern = ([(1, 0.3, 0.8, 3.7, 4.2),
+                   (5, 0.5, 0.62, 1.4, 4.38), (5, 2.2, 0.62, 3.1, 4.38), (5, 4.0, 0.0, 4.7, 5.0)], 5.0, 5.0, 0.8)
+
+
+def strips(region, width, length, space, vertical):
+    """Strips placed greedily column by column in the narrow gaps that a fixed pattern misses."""
+    flip = db.Trans() if vertical else db.Trans(db.Trans.M45)
+    centers = region.transformed(flip).sized(db.Vector(-um(width / 2), -um(length / 2)))
+    if centers.is_empty():
+        return []
+    bounds = centers.bbox()
+    columns = db.Region([db.Box(x, bounds.bottom, x + 1, bounds.top)
+                         for x in range(bounds.left, bounds.right + 1, um(0.12))])
+    reach = {}
+    for polygon in (centers & columns).each():
+        box = polygon.bbox()
+        reach.setdefault(box.left, []).append((box.bottom, box.top))
+    pitch_x = um(width + space)
+    pitch_y = um(length + space)
+    placed = []
+    recent = []
+    for x in sorted(reach):
+        recent = [(left, y) for left, y in recent if x - left < pitch_x]
+        for bottom, top in sorted(reach[x]):
+            y = bottom
+            while y <= top:
+                clash = [other for _, other in recent if abs(y - other) < pitch_y]
+                if clash:
+                    y = max(clash) + pitch_y
+                    continue
+                placed.append((x, y))
+                recent.append((x, y))
+                y += pitch_y
+    back = flip.inverted()
+    return [db.Box(x - um(width / 2), y - um(length / 2), x + um(width / 2), y + um(length / 2)).transformed(back)
+            for x, y in placed]
+
+
+# Metal fill stands 0.8 um apart in boxes and 0.6 um in strips, above the kit's 0.42, and is at
+# least 1 um wide and 4 um2 large. Strips along each layer's direction fill the narrow gaps
+# between routes, which the core needs for the local density.
+def metal_boxes(number, horizontal):
+    box = (5.0, 2.0) if horizontal else (2.0, 5.0)
+    return [box_pattern(number, *box, 0.8), box_pattern(number, 2.0, 2.0, 0.8)]
+
+
+# Fill kinds: layer, area, keep-out, boxes from large to small (width, height, space), strips
+device_area = frame - pads
+metal_area = frame - macros_near
+top_metal_area = frame - macros_far
+fills = [
+    ("device", 1, device_area, device_keepout, [device_pattern], None),
+    ("metal1", 8, metal_area, metal_keepout(8, 0.42, 0.0), metal_boxes(8, True), (1.0, 4.0, 0.6, False)),
+    ("metal2", 10, metal_area, metal_keepout(10, 0.42, 0.0), metal_boxes(10, False), (1.0, 4.0, 0.6, True)),
+    ("metal3", 30, metal_area, metal_keepout(30, 0.42, 0.0), metal_boxes(30, True), (1.0, 4.0, 0.6, False)),
+    ("metal4", 50, metal_area, metal_keepout(50, 0.42, 0.0), metal_boxes(50, False), (1.0, 4.0, 0.6, True)),
+    ("metal5", 67, metal_area, metal_keepout(67, 0.42, 0.0), metal_boxes(67, True), (1.0, 4.0, 0.6, False)),
+    ("topmetal1", 126, top_metal_area, metal_keepout(126, 3.0, 4.9), [box_pattern(126, 5.0, 10.0, 3.0)], None),
+    ("topmetal2", 134, top_metal_area, metal_keepout(134, 3.0, 4.9), [box_pattern(134, 10.0, 5.0, 3.0)], None),
+]
+bounds = frame.bbox()
+step = um(args.tile)
+tiles = [db.Box(x, y, min(x + step, bounds.right), min(y + step, bounds.top))
+         for x in range(bounds.left, bounds.right, step) for y in range(bounds.bottom, bounds.top, step)]
+
+
+def fill(index):
+    """Fill one layer tile by tile into a layout of its own, each tile shrunk by half a space."""
+    name, number, open_area, keepout, boxes, strip = fills[index]
+    target = db.Layout()
+    target.dbu = layout.dbu
+    target_top = target.create_cell(top.name)
+    patterns = [(pattern(target, f"{name}_{index}", *kind[:3]), kind[3]) for index, kind in enumerate(boxes)]
+    reach = um(6.0)
+    for tile in tiles:
+        area = open_area & db.Region(tile)
+        if area.is_empty():
+            continue
+        area -= keepout(tile.enlarged(reach, reach))
+        for (fill_cell, pitch_box), space in patterns:
+            inner = area & db.Region(tile.enlarged(-um(space / 2), -um(space / 2)))
+            remaining = db.Region()
+            target_top.fill_region(inner, fill_cell, pitch_box, None, remaining, db.Vector(um(0.2), um(0.2)), None)
+            area = remaining
+        if strip:
+            inner = area & db.Region(tile.enlarged(-um(strip[2] / 2), -um(strip[2] / 2)))
+            for box in strips(inner, *strip):
+                target_top.shapes(target.layer(number, 22)).insert(box)
+    path = os.path.join(args.work, f"fill_{name}.gds")
+    target.write(path)
+    added = db.Region(target_top.begin_shapes_rec(target.layer(number, 22))).area() * layout.dbu ** 2
+    return f"{name} fill {added / 1e6:.3f} mm2 in {path}", path
+
+
+# Fill the layers side by side and add each into the top cell
+with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
+    for message, path in pool.imap(fill, range(len(fills))):
+        layout.read(path)
+        say(message)
+top = layout.top_cell()
+
+# Report the densities over the die, pads and macros included
+die_area = top.bbox().area()
+for name, number in (("Activ", 1), ("GatPoly", 5), ("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50),
+                     ("Metal5", 67), ("TopMetal1", 126), ("TopMetal2", 134)):
+    covered = (db.Region(top.begin_shapes_rec(layer(number))) + db.Region(top.begin_shapes_rec(layer(number, 22)))).merged().area()
+    say(f"{name} density {100.0 * covered / die_area:.1f} %")
+
+options = db.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(args.output, options)
+say(f"wrote {args.output}")
