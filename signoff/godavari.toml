@@ -43,6 +43,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The layout's LEF files, the pad ring's among them
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 # Scan chains reuse the branch 2 and 3 pins in test mode
 [[inserted]]
 hold = { test_mode = 0, scan_en = 0 }
@@ -61,3 +66,7 @@ driver = "sg13g2_buf_4"
 [[timing.macro_pin]]
 name = ["u_pad_trunk_txd_*/pad", "u_pad_trunk_tx_en/pad", "u_pad_branch*_txd_*/pad", "u_pad_branch*_tx_en/pad", "u_pad_sync_*/pad", "u_pad_led_link_*/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad", "u_pad_mdc/pad", "u_pad_mdio/pad"]
 reason = "the output pads' Liberty limit of about 2 pF lies below the 10 pF board load that the specification sets, while their delay tables reach 30 pF"
+
+# The die is over 6 mm2, where the extra rules alone take over an hour on one core.
+[decks]
+extra_rules = false
