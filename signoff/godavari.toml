@@ -70,3 +70,51 @@ reason = "the output pads' Liberty limit of about 2 pF lies below the 10 pF boar
 # The die is over 6 mm2, where the extra rules alone take over an hour on one core.
 [decks]
 extra_rules = false
+
+# Scan lockup latches between tree branches of large skew
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1, reset tied high) where a scan chain crosses between clock tree branches, inserted by the scan stitch"
+
+# Clock domain crossings between ref_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.core_busy", "u_core.ref_busy", "u_core.port_release",
+        "u_core.u_*_fifo*.read_gray", "u_core.u_*_fifo*.write_gray",
+        "u_core.u_*_fifo*.read_flush", "u_core.u_*_fifo*.write_flush",
+        "u_core.u_*_fifo*.read_peer_held", "u_core.u_*_fifo*.write_peer_held",
+        "u_core.u_dc_unit_*.u_write_queue.read_gray", "u_core.u_dc_unit_*.u_write_queue.write_gray",
+        "u_core.u_dc_unit_*.u_write_queue.read_flush", "u_core.u_dc_unit_*.u_write_queue.write_flush",
+        "u_core.u_dc_unit_*.u_write_queue.read_peer_held", "u_core.u_dc_unit_*.u_write_queue.write_peer_held",
+        "u_core.u_dc_unit_*.rx_capture", "u_core.u_dc_unit_*.rx_captured",
+        "u_core.u_dc_unit_*.tx_capture", "u_core.u_dc_unit_*.tx_captured",
+        "u_core.u_dc_unit_*.trunk_captured", "u_core.u_dc_unit_*.sync_out"]
+reason = "Gray pointers, flush and peer-held levels of the byte FIFOs, the clock wake levels, and the DC capture toggles and SYNC level, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_trunk_rx_fifo.g_entry[*].word", "u_core.u_trunk_tx_fifo.g_entry[*].word",
+        "u_core.u_branch_rx_fifo_*.g_entry[*].word", "u_core.u_branch_tx_fifo_*.g_entry[*].word",
+        "u_core.u_dc_unit_*.u_write_queue.g_entry[*].word", "u_core.u_dc_unit_*.trunk_capture"]
+reason = "FIFO words read only behind the synchronized Gray write pointer, and the trunk time capture loaded only after its synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["reset_n"]
+modes = ["func", "bist"]
+reason = "reset_n is asserted asynchronously and released through one reset synchronizer a clock domain"
+
+# Test mode
+[[crossing]]
+scheme = "other"
+from = ["reset_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so reset_n reaches every register directly; the tester holds it steady through shift and capture"
+
+[[crossing]]
+scheme = "other"
+from = ["branch2_rxd", "branch3_rxd"]
+to = ["u_core.u_branch_port_2.rxd_pin", "u_core.u_branch_port_3.rxd_pin"]
+modes = ["func", "bist"]
+reason = "RMII inputs timed against ref_clk by their input delay; only their scan-in branch to the first flop of each chain carries a maximum delay, which makes the port look asynchronous"
