@@ -71,6 +71,9 @@ pads = pads.sized(um(1.5))
 frame = db.Region(top.begin_shapes_rec(layer(39, 0))).holes().snapped(um(0.005), um(0.005))
 if frame.is_empty():
     raise SystemExit("finish_gds: the seal ring has no EdgeSeal ring to fill inside")
+
+# Keep fill 10 um off the seal ring's cut corners, where the 45 degree edges leave shapes off the grid.
+corners = (db.Region(frame.bbox()) - frame).sized(um(10.0))
 say(f"inside the seal ring {frame.area() * layout.dbu ** 2 / 1e6:.3f} mm2, metal fill area "
     f"{(frame - macros).area() * layout.dbu ** 2 / 1e6:.3f} mm2, device fill area {(frame - pads).area() * layout.dbu ** 2 / 1e6:.3f} mm2")
 
@@ -137,59 +140,36 @@ device_pattern = ([(1, 0.3, 0.8, 3.7, 4.2),
                    (5, 0.5, 0.62, 1.4, 4.38), (5, 2.2, 0.62, 3.1, 4.38), (5, 4.0, 0.0, 4.7, 5.0)], 5.0, 5.0, 0.8)
 
 
-def strips(region, width, length, space, vertical):
-    """Strips placed greedily column by column in the narrow gaps that a fixed pattern misses."""
-    flip = db.Trans() if vertical else db.Trans(db.Trans.M45)
-    centers = region.transformed(flip).sized(db.Vector(-um(width / 2), -um(length / 2)))
-    if centers.is_empty():
-        return []
-    bounds = centers.bbox()
-    columns = db.Region([db.Box(x, bounds.bottom, x + 1, bounds.top)
-                         for x in range(bounds.left, bounds.right + 1, um(0.12))])
-    reach = {}
-    for polygon in (centers & columns).each():
-        box = polygon.bbox()
-        reach.setdefault(box.left, []).append((box.bottom, box.top))
-    pitch_x = um(width + space)
-    pitch_y = um(length + space)
-    placed = []
-    recent = []
-    for x in sorted(reach):
-        recent = [(left, y) for left, y in recent if x - left < pitch_x]
-        for bottom, top in sorted(reach[x]):
-            y = bottom
-            while y <= top:
-                clash = [other for _, other in recent if abs(y - other) < pitch_y]
-                if clash:
-                    y = max(clash) + pitch_y
-                    continue
-                placed.append((x, y))
-                recent.append((x, y))
-                y += pitch_y
-    back = flip.inverted()
-    return [db.Box(x - um(width / 2), y - um(length / 2), x + um(width / 2), y + um(length / 2)).transformed(back)
-            for x, y in placed]
+def cut_pieces(area, width, gap):
+    """The open area cut by a grid of gaps into pieces at most width wide, with slivers and specks dropped."""
+    bounds = area.bbox()
+    pitch = um(width + gap)
+    left = bounds.left - bounds.left % pitch
+    bottom = bounds.bottom - bounds.bottom % pitch
+    cuts = db.Region()
+    for x in range(left, bounds.right + pitch, pitch):
+        cuts.insert(db.Box(x - um(gap), bounds.bottom, x, bounds.top))
+    for y in range(bottom, bounds.top + pitch, pitch):
+        cuts.insert(db.Box(bounds.left, y - um(gap), bounds.right, y))
+    pieces = (area - cuts).sized(-um(0.5)).sized(um(0.5)) & area
+    return pieces.with_area(um(2.0) * um(2.0), None, False)
 
 
-# Metal fill stands 0.8 um apart in boxes and 0.6 um in strips, above the kit's 0.42, and is at
-# least 1 um wide and 4 um2 large. Strips along each layer's direction fill the narrow gaps
-# between routes, which the core needs for the local density.
-def metal_boxes(number, horizontal):
-    box = (5.0, 2.0) if horizontal else (2.0, 5.0)
-    return [box_pattern(number, *box, 0.8), box_pattern(number, 2.0, 2.0, 0.8)]
-
-
-# Fill kinds: layer, area, keep-out, boxes from large to small (width, height, space), strips
-device_area = frame - pads
-metal_area = frame - macros_near
-top_metal_area = frame - macros_far
+# Metal fill is the open area itself, 0.42 um off the drawn metal and cut on a 5.6 um grid into
+# pieces of at most 4.8 um that stand 0.8 um apart, so that no piece is wider than the kit's 5 um
+# and fully open ground stays under the 75% density limit. The narrow gaps between routes in the
+# core are filled too, which the local density needs there.
+# Fill kinds: layer, area, keep-out, boxes from large to small (width, height, space), cut pieces
+device_area = frame - corners - pads
+metal_area = frame - corners - macros_near
+top_metal_area = frame - corners - macros_far
 fills = [
     ("device", 1, device_area, device_keepout, [device_pattern], None),
-    ("metal1", 8, metal_area, metal_keepout(8, 0.42, 0.0), metal_boxes(8, True), (1.0, 4.0, 0.6, False)),
-    ("metal2", 10, metal_area, metal_keepout(10, 0.42, 0.0), metal_boxes(10, False), (1.0, 4.0, 0.6, True)),
-    ("metal3", 30, metal_area, metal_keepout(30, 0.42, 0.0), metal_boxes(30, True), (1.0, 4.0, 0.6, False)),
-    ("metal4", 50, metal_area, metal_keepout(50, 0.42, 0.0), metal_boxes(50, False), (1.0, 4.0, 0.6, True)),
-    ("metal5", 67, metal_area, metal_keepout(67, 0.42, 0.0), metal_boxes(67, True), (1.0, 4.0, 0.6, False)),
+    ("metal1", 8, metal_area, metal_keepout(8, 0.42, 0.0), [], (4.8, 0.8)),
+    ("metal2", 10, metal_area, metal_keepout(10, 0.42, 0.0), [], (4.8, 0.8)),
+    ("metal3", 30, metal_area, metal_keepout(30, 0.42, 0.0), [], (4.8, 0.8)),
+    ("metal4", 50, metal_area, metal_keepout(50, 0.42, 0.0), [], (4.8, 0.8)),
+    ("metal5", 67, metal_area, metal_keepout(67, 0.42, 0.0), [], (4.8, 0.8)),
     ("topmetal1", 126, top_metal_area, metal_keepout(126, 3.0, 4.9), [box_pattern(126, 5.0, 10.0, 3.0)], None),
     ("topmetal2", 134, top_metal_area, metal_keepout(134, 3.0, 4.9), [box_pattern(134, 10.0, 5.0, 3.0)], None),
 ]
@@ -201,7 +181,7 @@ tiles = [db.Box(x, y, min(x + step, bounds.right), min(y + step, bounds.top))
 
 def fill(index):
     """Fill one layer tile by tile into a layout of its own, each tile shrunk by half a space."""
-    name, number, open_area, keepout, boxes, strip = fills[index]
+    name, number, open_area, keepout, boxes, pieces = fills[index]
     target = db.Layout()
     target.dbu = layout.dbu
     target_top = target.create_cell(top.name)
@@ -217,10 +197,9 @@ def fill(index):
             remaining = db.Region()
             target_top.fill_region(inner, fill_cell, pitch_box, None, remaining, db.Vector(um(0.2), um(0.2)), None)
             area = remaining
-        if strip:
-            inner = area & db.Region(tile.enlarged(-um(strip[2] / 2), -um(strip[2] / 2)))
-            for box in strips(inner, *strip):
-                target_top.shapes(target.layer(number, 22)).insert(box)
+        if pieces:
+            inner = area & db.Region(tile.enlarged(-um(pieces[1] / 2), -um(pieces[1] / 2)))
+            target_top.shapes(target.layer(number, 22)).insert(cut_pieces(inner, *pieces))
     path = os.path.join(args.work, f"fill_{name}.gds")
     target.write(path)
     added = db.Region(target_top.begin_shapes_rec(target.layer(number, 22))).area() * layout.dbu ** 2
