@@ -50,7 +50,7 @@ CURRENT_DENSITY = openroad -python -exit $(PROJECT_ROOT)/scripts/current_density
 IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --netlist $(CHECKS_NETLIST) --simulate '$(CHECKS_GATE_SIM)' \
   --liberty $(CHECKS_TYPICAL_LIBS) --sdc $(CHECKS_SDC) $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF))
 
-.PHONY: project-checks check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-bad \
+.PHONY: project-checks top-layer top-layer-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-bad \
   idle-power idle-power-bad current-density current-density-fixture current-density-bad \
   swap-visibility swap-visibility-bad
 
@@ -119,10 +119,20 @@ idle-power-bad:
 	@$(call CHECKS_EXPECT_FAIL,$(IDLE_POWER) --files $(CHECKS_CELL_MODELS) $(PROJECT_ROOT)/tests/idle_power_standin_tb.sv --top idle_power_standin_tb \
 	  --plusargs "$$(cat $(CHECKS_CASES)/idle_power_busy_idle.plusargs)" --out $(CHECKS_OUT)/idle_power_bad,$(CHECKS_OUT)/idle_power_bad/check.log,idle-power-bad,standard-cell power in idle is .* over 16%)
 
+# Signal wires below TopMetal2, where the sign-off also counts the bond pads' port shapes
+top-layer:
+	@python3 $(PROJECT_ROOT)/scripts/check_top_layer.py $(CHECKS_ROUTED_DEF)
+
+# Expect a net routed on TopMetal2 to be named
+top-layer-bad:
+	@mkdir -p $(CHECKS_OUT)/top_layer_bad
+	@echo "top-layer-bad: tests/cases/top_layer_bad.def, which must fail"
+	@$(call CHECKS_EXPECT_FAIL,python3 $(PROJECT_ROOT)/scripts/check_top_layer.py $(CHECKS_CASES)/top_layer_bad.def,$(CHECKS_OUT)/top_layer_bad/check.log,top-layer-bad,FAIL data_out has 1 wire segments)
+
 # Every project check and every bad input, with a closing count
 CHECKS_ALL ?= check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
   idle-power idle-power-bad current-density current-density-fixture current-density-bad \
-  swap-visibility swap-visibility-bad
+  swap-visibility swap-visibility-bad top-layer top-layer-bad
 project-checks:
 	@passed=0; failed=0; \
 	for step in $(CHECKS_ALL); do \
