@@ -197,6 +197,18 @@ if {$supply_pins == 0} {
   fail "the layout has no supply pin"
 }
 
+# Time setup at the slow corner with placement parasitics and ideal clocks
+# The constraints name the scan-in flops' SCD pins, which exist only once the
+# chains are stitched, so they are read again here on the placed layout.
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+puts [format "check_placed: setup WNS %.3f ns, TNS %.2f ns at the slow corner, ideal clocks" $setup_wns $setup_tns]
+if {$setup_wns < -0.43} {
+  fail [format "setup WNS %.3f ns is worse than -0.43 ns (5%% of the period)" $setup_wns] timing
+}
+
 if {$failures} {
   report_hidden
   puts "check_placed: FAILED, $failures misses"
