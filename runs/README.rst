@@ -36,3 +36,48 @@ decided something.
      - 
      - 
      - 1,058,475 cells
+   * - 02 idle power, synthesized netlist
+     - 251c093
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - idle 8.4% of full load
+   * - 03 global route layers, 16 windows (kept)
+     - bceacfd
+     - global route
+     - 1.01
+     - 
+     - 
+     - 59 edges
+     - 
+     - 
+   * - 04 shift hold, 24 windows
+     - bceacfd
+     - routed
+     - 0.758
+     - 0
+     - 0.068
+     - 0
+     - 
+     - 
+   * - 05 first full sign-off, 16 windows
+     - 33614ac
+     - GDS, sign-off
+     - 0.576
+     - 0
+     - 0.043
+     - 0
+     - 9,823 (fill)
+     - 1,398,529 cells, die 6,606,956
+   * - CI placement, 16 windows
+     - ac82f31
+     - detailed placement
+     - 0.678
+     - 0
+     - 
+     - 
+     - 
+     - 
