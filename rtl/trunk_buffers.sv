@@ -171,7 +171,12 @@ module trunk_buffers (
 
   always_comb begin
     rx_word_next = rx_word;
-    rx_word_next[8*rx_lane +: 8] = rx_data;
+    case (rx_lane)
+      2'd0: rx_word_next[7:0] = rx_data;
+      2'd1: rx_word_next[15:8] = rx_data;
+      2'd2: rx_word_next[23:16] = rx_data;
+      default: rx_word_next[31:24] = rx_data;
+    endcase
   end
 
   // Arbitrate the local port of each buffer
