@@ -62,7 +62,8 @@ def cells_named(prefixes):
 
 
 # Keep each fill a little off the outlines of the cells it leaves out, since their shapes reach the edge.
-macros, macro_cells = cells_named(("bondpad", "RM_IHPSG13"))
+# The corner pads are left out too, because their 45 degree shapes would put fill off the grid.
+macros, macro_cells = cells_named(("bondpad", "RM_IHPSG13", "sg13g2_Corner"))
 pads, pad_cells = cells_named(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad", "RM_IHPSG13"))
 macros_near = macros.sized(um(1.0))
 macros_far = macros.sized(um(5.0))
@@ -155,10 +156,11 @@ def cut_pieces(area, width, gap):
     return pieces.with_area(um(2.0) * um(2.0), None, False)
 
 
-# Metal fill is the open area itself, 0.42 um off the drawn metal and cut on a 5.6 um grid into
-# pieces of at most 4.8 um that stand 0.8 um apart, so that no piece is wider than the kit's 5 um
-# and fully open ground stays under the 75% density limit. The narrow gaps between routes in the
-# core are filled too, which the local density needs there.
+# Metal fill is the open area itself, 0.42 um off the drawn metal and cut on a grid into pieces
+# no wider than the kit's 5 um. The narrow gaps between routes in the core are filled too, which
+# the local density of Metal2 and Metal3 needs there. Metal3 to Metal5 carry the grid and long
+# routes, so their pieces are smaller (at most 65% on open ground) to stay under the 60% global
+# limit; Metal1 and Metal2 take pieces of 4.8 um, 0.8 um apart.
 # Fill kinds: layer, area, keep-out, boxes from large to small (width, height, space), cut pieces
 device_area = frame - corners - pads
 metal_area = frame - corners - macros_near
@@ -167,9 +169,9 @@ fills = [
     ("device", 1, device_area, device_keepout, [device_pattern], None),
     ("metal1", 8, metal_area, metal_keepout(8, 0.42, 0.0), [], (4.8, 0.8)),
     ("metal2", 10, metal_area, metal_keepout(10, 0.42, 0.0), [], (4.8, 0.8)),
-    ("metal3", 30, metal_area, metal_keepout(30, 0.42, 0.0), [], (4.8, 0.8)),
-    ("metal4", 50, metal_area, metal_keepout(50, 0.42, 0.0), [], (4.8, 0.8)),
-    ("metal5", 67, metal_area, metal_keepout(67, 0.42, 0.0), [], (4.8, 0.8)),
+    ("metal3", 30, metal_area, metal_keepout(30, 0.42, 0.0), [], (4.2, 1.0)),
+    ("metal4", 50, metal_area, metal_keepout(50, 0.42, 0.0), [], (4.2, 1.0)),
+    ("metal5", 67, metal_area, metal_keepout(67, 0.42, 0.0), [], (4.2, 1.0)),
     ("topmetal1", 126, top_metal_area, metal_keepout(126, 3.0, 4.9), [box_pattern(126, 5.0, 10.0, 3.0)], None),
     ("topmetal2", 134, top_metal_area, metal_keepout(134, 3.0, 4.9), [box_pattern(134, 10.0, 5.0, 3.0)], None),
 ]
