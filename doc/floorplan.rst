@@ -211,28 +211,25 @@ each pair facing its channel, a channel of 95 to 105 um, the keep-outs, halos
 and mouth blockages, and a utilization of at most 60 %. The 7 points over the
 53 % of the floorplan leave room for the scan enable tree and placement repair.
 
-Results on the stub
--------------------
+Results at RTL freeze
+---------------------
 
-The figures below come from a run on a stub of the core with the planned ports
-and SRAM names and 5,527 flops, with ``sdc/func.sdc``, on 4 threads.
+The die was sized on the frozen netlist by ``make die-size``:
 
 ==================================  =================
 Figure                              Value
 ==================================  =================
-cells in the netlist                40,998
-core side                           1,572.48 um
-die side                            2,298.24 um
-utilization at the floorplan        52.2 %
-utilization after placement         56.1 %
-scan chains                         1,381 to 1,382 flops
-lockup latches                      3
-scan enable buffers                 791 in 4 levels
-floorplan run time                  11 s
-placement run time                  20 s
+standard cells in the netlist       55,192
+flops, counted as scan flops        13,642
+standard-cell area                  1,258,259 um2
+SRAM area with halos                1,032,861 um2
+core side                           1,844.64 um
+die side                            2,570.40 um
+utilization as the plan counts it   53.1 %
 ==================================  =================
 
-The floorplan check and the early sign-off passed on that placement. The stub
-has no synchronizer between flops, so the rule on chain ends was met only for
-the two reset synchronizers. The real netlist will change the die size, and
-``make die-size`` must be run again on it before the floorplan is frozen.
+On the routed layout of run 05 the sign-off reports a utilization of 64.5%
+by its own count, and 1,398,529 um2 of standard cells, since the clock tree,
+scan enable tree, timing repair and tie cells come on top of the netlist that
+sized the die. Global routing left no
+overflow there, and detailed routing no violation.

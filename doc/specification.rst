@@ -386,6 +386,15 @@ global placement, and the change lands as an ECO on the frozen database.
 Status
 ------
 
-The RTL is not frozen yet. The die size and the outline are fixed at RTL
-freeze, and the derivation then moves into *Godavari-BRC floorplan* with the
-netlist that it counts.
+The RTL is frozen. The last change before the freeze placed received bytes
+into the frame buffer word by a case on the byte lane, which the sign-off's
+mutant check needed (run 05). From the freeze on, an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
+At the freeze the die was sized on the netlist that enters placement, as
+*Godavari-BRC floorplan* derives it: 55,192 standard cells (55,274 with
+the pads and SRAMs), of which 13,642 flops count as scan flops, with
+1,258,259 um2 of standard cells, and a core side of
+1,844.64 um that they fill to 53.1% of the area that the SRAMs and their
+halos leave. With 362.88 um of seal ring, bond pad, pad ring and supply ring
+on each side, the die is 2,570.40 um square, 6,606,956 um2.
