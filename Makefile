@@ -14,9 +14,9 @@ include flow/project_checks.mk
 
 .PHONY: ci function units early placed-def eqcheck-placed model signoff clean
 
-# Function checks of the sign-off: lock, design and bench
+# Function checks of the sign-off: lock, design, bench, coverage and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Unit testbenches
 units:
@@ -50,9 +50,17 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Full sign-off from a clean checkout, outside CI
+# Full sign-off from a clean checkout, outside CI: the layout to GDS, the sign-off
+# with its record, and the project's own checks
 signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/godavari
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) route
+	$(MAKE) finish
+	$(MAKE) layout-picture
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/godavari; status=$$?; \
+	  $(MAKE) project-checks || status=1; exit $$status
 
 clean:
 	rm -rf build/*

@@ -50,8 +50,8 @@ CURRENT_DENSITY = openroad -python -exit $(PROJECT_ROOT)/scripts/current_density
 IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --netlist $(CHECKS_NETLIST) --simulate '$(CHECKS_GATE_SIM)' \
   --liberty $(CHECKS_TYPICAL_LIBS) --sdc $(CHECKS_SDC) $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF))
 
-.PHONY: project-checks top-layer top-layer-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-bad \
-  idle-power idle-power-bad current-density current-density-fixture current-density-bad \
+.PHONY: project-checks idle-power-routed top-layer top-layer-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-bad \
+  idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
   swap-visibility swap-visibility-bad
 
 # Placed design: constraints, macros and supplies
@@ -112,6 +112,15 @@ idle-power:
 	  --incdir $(addprefix $(PROJECT_ROOT)/,$(CHECKS_BENCH_INC)) --top godavari_tb \
 	  --plusargs '+test=workload +period_ns=8.5106' --out $(CHECKS_OUT)/idle_power,idle-power)
 
+# Idle power share on the routed netlist, with the sign-off's extracted parasitics
+CHECKS_SIGNOFF_DIR ?= $(PROJECT_ROOT)/build/signoff/godavari
+idle-power-routed:
+	@mkdir -p $(CHECKS_OUT)/idle_power_routed
+	@python3 $(PROJECT_ROOT)/scripts/logic_netlist.py $(CHECKS_SIGNOFF_DIR)/layout/final.v $(CHECKS_OUT)/idle_power_routed/final_logic.v
+	@$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/project_checks.mk idle-power \
+	  CHECKS_NETLIST=$(CHECKS_OUT)/idle_power_routed/final_logic.v CHECKS_SPEF=$(CHECKS_SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef \
+	  CHECKS_OUT=$(CHECKS_OUT)/idle_power_routed
+
 # Expect a stand-in workload whose idle window is as busy as its full load to fail
 idle-power-bad:
 	@mkdir -p $(CHECKS_OUT)/idle_power_bad
@@ -131,7 +140,7 @@ top-layer-bad:
 
 # Every project check and every bad input, with a closing count
 CHECKS_ALL ?= check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
-  idle-power idle-power-bad current-density current-density-fixture current-density-bad \
+  idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
   swap-visibility swap-visibility-bad top-layer top-layer-bad
 project-checks:
 	@passed=0; failed=0; \
