@@ -36,7 +36,7 @@ fix, and the test or run that covers it. Bench runs are named by their
      - An offset written low half first gives a time 4.29 s wrong for a few cycles, and a read of two halves across a carry is 4.29 s off.
      - moderate
      - 64-bit writes are staged and cross whole, and reads in one frame come from one snapshot.
-     - bench ``dc``
+     - bench ``clocks``
    * - DR-05
      - The working-counter word was never read, and the planned worst frame was not the worst (548 accesses for 115 one-byte datagrams).
      - minor
@@ -56,7 +56,7 @@ fix, and the test or run that covers it. Bench runs are named by their
      - SRAMs have no reset, so the first branch cycle sent an unknown image and four-state simulation went X.
      - serious
      - ``mbist`` clears all ten SRAMs after every reset and holds the engines meanwhile.
-     - four-state simulation script; bench ``branch`` (first cycle carries zeros)
+     - four-state simulation script; bench ``branch_faults`` (first cycle carries zeros)
    * - DR-09
      - BIST mode (``scan_en`` 1, ``test_mode`` 0) put every flop into scan shift.
      - serious
@@ -96,19 +96,19 @@ fix, and the test or run that covers it. Bench runs are named by their
      - Two back-to-back 1,518-byte frames: the second frame's start of frame, 188 cycles after the first's FCS check, replaced the snapshot while the first was still being read.
      - serious
      - The time is captured in ``ref_clk`` at each start of frame and copied into a core-side copy per frame buffer at the FCS check.
-     - bench ``dc`` (snapshot in back-to-back frames)
+     - bench ``clocks`` (snapshot in back-to-back frames)
    * - R2-2
      - A branch frame that never returns had no defined cycle end, so the branch stopped or never reported the lost cycle.
      - serious
      - The cycle ends dirty after a configured timeout and counts, and a returning frame with a stale index is discarded.
-     - bench ``branch``
+     - bench ``branch_faults``
    * - R2-3
      - A datagram length past the frame end (2,036 bytes at byte 16 of a 64-byte frame) looped the engine and stopped every swap.
      - serious
      - Each datagram's end, working counter included, is checked against the received length before it executes. An overrun stops processing, leaves the rest unchanged, counts and returns the frame.
-     - bench ``errors``
+     - bench ``trunk_errors``
    * - R2-4
      - SYNC compared against the bare accumulator put a branch with an offset of 1 ms 1 ms late.
      - moderate
      - SYNC times, cycle events and timestamps are in offset-corrected system time, and an offset jump past SYNC times gives one pulse for each.
-     - bench ``dc`` (two branches with different offsets pulse together)
+     - bench ``clocks`` (two branches with different offsets pulse together)
