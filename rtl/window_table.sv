@@ -35,8 +35,8 @@ module window_table #(
   logic [29:0] end_word [WINDOWS];
   logic [8:0]  offset [WINDOWS];
   logic [1:0]  window_branch [WINDOWS];
-  logic        window_direction [WINDOWS];
-  logic        window_enable [WINDOWS];
+  logic [WINDOWS-1:0] window_direction;
+  logic [WINDOWS-1:0] window_enable;
 
   // Gate the table clock on writes and the result clock on lookups
   assign clock_request = window_write | lookup_valid;
