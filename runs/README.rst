@@ -81,3 +81,12 @@ decided something.
      - 
      - 
      - 
+   * - 06 sign-off at RTL freeze
+     - 44d09e1
+     - GDS, sign-off
+     - 0.476
+     - 0
+     - 0.061
+     - 2 edges, cleared in detailed routing
+     - 0
+     - 1,403,271 cells, die 6,606,956

@@ -12,55 +12,66 @@ frame buffers.
 
 ![Layout](doc/layout.png)
 
-The chip is **not signed off**: the last full sign-off (run 05) ended in
-SIGNOFF FAIL, with the open items listed below and in `signoff/pending`.
+The chip is **not signed off**: the last full sign-off (run 06, on the frozen
+netlist) ended in SIGNOFF OPEN, with every miss in `signoff/pending`. Its RTL check
+missed 46 registers for a naming fault, which commit 522f0ef cured: the RTL
+check alone then passed on the same layout (run 06). RTL
+freeze is declared in the specification, and the die is fixed at 2,570.40 um.
 
 ## Targets and results
 
 Each figure names the run in `runs/` that made it and the commit of the
-design or configuration that it comes from.
+design or configuration that it comes from. Run 06 signed off the netlist of
+commit 7520f32 from commit 44d09e1.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Cells, first synthesis (24 windows) | about 32,000 | 59,644 | 01, 0a757cd | open: 86% over |
-| Cells with `WINDOWS` set (16) | about 32,000 | 55,333; 55,556 with the idle gating | 01, 99a2935; 05, 251c093 | open: 74% over, see below |
-| Placed setup WNS, slow corner, `func` | at least -0.43 ns | +0.678 ns, TNS 0 | CI placement, ac82f31 | closed |
-| `bench_trunk_process_cycles` | at most 800 | 547 | 05, 251c093 | closed |
-| Routed setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.576 / +9.056 / +0.576 ns, TNS 0 | 05, 33614ac | closed |
-| Hold WNS, slow and fast corners, every mode | at least 0 | slow +0.201 ns, fast +0.043 ns | 05, 33614ac | closed |
-| Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.140 ns | 05, 33614ac | closed |
-| Static IR drop | at most 3% | 0.11% (1.35 mV, VSS) | 05, 33614ac | closed |
-| Power on the workload, typical corner | none | 13.1 mW | 05, 33614ac | figure |
-| Idle standard-cell power against full load | at most 16% | 8.4% (0.857 of 10.158 mW) on the synthesized netlist | 02, 251c093 | closed on the netlist, routed figure open |
+| Cells with `WINDOWS` set (16) | about 32,000 | 55,333; 55,244 at freeze | 01, 99a2935; 06, 7520f32 | open: 73% over, see below |
+| Placed setup WNS and TNS, slow corner, `func` | at least -0.43 ns | +0.678 ns, TNS 0 | CI placement, ac82f31 | closed |
+| `bench_trunk_process_cycles` | at most 800 | 547 | 06, 44d09e1 | closed |
+| Setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.476 / +8.449 / +0.476 ns, TNS 0 | 06, 44d09e1 | closed |
+| Hold WNS, slow corner, every mode | at least 0 | +0.127 ns | 06, 44d09e1 | closed |
+| Hold WNS, fast corner, every mode | at least 0 | +0.061 ns | 06, 44d09e1 | closed |
+| Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.193 ns | 06, 44d09e1 | closed |
+| Static IR drop | at most 3% | 0.11% (1.33 mV, VSS) | 06, 44d09e1 | closed |
+| Power on the workload, typical corner | none | 13.7 mW | 06, 44d09e1 | figure |
+| Idle standard-cell power against full load | at most 16% | 8.4% on the synthesized netlist (run 02); 13.7% on the routed netlist of run 05 with its parasitics | 02, 251c093; 05, 33614ac | closed |
 | DC current density | within the technology LEF | worst 8% of the Metal1 limit (VSS) | 05, 33614ac | closed |
-| Utilization as the plan counts it | 53% | 53.2% (die 2,570.40 um, 6.607 mm2) | 05, 251c093 | closed |
-| DRC | 0 | 9,823 fill markers; fill rewritten, rerun pending | 05, 33614ac | open |
-| LVS | clean | 24 of 24 items | 05, 33614ac | closed |
-| Line and branch coverage | at least 90% | 99.4% lines, 98.2% branches | 05, 33614ac | closed |
-| Mutants | 26 of 30 and 14 of 20 | not judged: the bench fails on the sign-off's reading of the RTL | 05, 33614ac | open |
-| CI time | at most 180 min, aim 20 | 11 min on a clean clone | CI trial, 33614ac | closed |
+| Utilization as the plan counts it | 53% | 53.1% (die 2,570.40 um, 6.607 mm2) | 06, 7520f32 | closed |
+| DRC | 0 | 0 (the kit's extra rules not run) | 06, 44d09e1 | closed |
+| LVS | clean | 24 of 24 items | 06, 44d09e1 | closed |
+| RTL check of the routed netlist | every register | 13,648 registers, after commit 522f0ef | 06, 522f0ef | closed |
+| Line and branch coverage | at least 90% | 99.4% lines, 98.2% branches | 06, 44d09e1 | closed |
+| Mutants | 26 of 30 and 14 of 20 | 24 of 30 and 14 of 20 | 06, 44d09e1 | open |
+| Bench run time in Verilator | under 40 s | 29.5 s | bench, f23f2c7 | closed |
+| CI time | at most 180 min, aim 20 | 9 min on a clean clone | CI trial, ce3279d | closed |
 
-The cell count is 74% over the plan's 32,000 with `WINDOWS` at its floor of
+The cell count is 73% over the plan's 32,000 with `WINDOWS` at its floor of
 16. The overrun is in the DC units (about 12,500 cells, against 6,000 planned),
 the FIFOs and MACs of the five ports (10,600 against 4,500), the register file
 (6,900) and the trunk engine (8,000). Nothing was padded or cut to meet the
 plan. Run 01 gives the breakdown.
 
-Open items, each in `signoff/pending` or `tb/pending` with its figure:
+Open items, each in `signoff/pending` with its figure:
 
+- `mutants`: 24 of 30 random mutants caught against 26. The twelve survivors
+  need directed tests.
 - `electrical`: the `mdio` pad carries 10.29 pF against the 10 pF that the
   kit's bidirectional pads are characterised to, since the pad's own 0.27 pF
   adds to the specification's board load.
 - `routing`: the sign-off counts the bond pad openings of the 52 signal pads,
-  drawn on TopMetal2 by the kit, as routing. This is a limit of the check
-  (tool), and `make top-layer` stands in for it: no signal wire is on
-  TopMetal2.
-- `drc`: the kit's extra rule deck is not run (`extra_rules = false`), since
-  it alone takes over an hour on this die.
-- `mutants` and `rtl`: see the table.
+  drawn on TopMetal2 by the kit, as routing (tool). `make top-layer` stands in
+  for it: no signal wire is on TopMetal2.
 
-The chip is one flat level, so the check of flat timing across a hierarchy
-does not apply (`levels` is N/A in sign-off).
+Checks that were left out: the kit's extra DRC rules (`extra_rules = false`,
+since they alone take over an hour on this die), and antenna values of the pad
+and bond pad inputs, which their LEF files lack. The testbench changes of
+commit f23f2c7 came after run 06, so its figures in `runs/signoff.csv` are
+from the bench before them.
+
+The chip is one flat level, so flat timing across a hierarchy does not apply
+(`levels` is N/A in sign-off).
 
 ## Using the repository
 
