@@ -58,3 +58,9 @@ the top bit, so it paired window n with the netlist's window 15-n. Commit
 same function. The netlist was not rebuilt for it, since its register names
 already match, and the RTL check alone (``signoff run signoff/godavari.toml
 --only rtl``) then passed on the same layout, 6 of 6 items.
+
+Idle power on this layout (``make idle-power-routed``, with the sign-off's
+typical parasitics and the bench of commit f23f2c7) is 1.727 mW of standard
+cells in the idle window against 13.333 mW at full load, 12.9% against the
+16% limit. The clock tree now takes most of the idle power (1.1 mW), since
+the tree's root and trunk run on while the unit gates are closed.

@@ -36,7 +36,7 @@ commit 7520f32 from commit 44d09e1.
 | Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.193 ns | 06, 44d09e1 | closed |
 | Static IR drop | at most 3% | 0.11% (1.33 mV, VSS) | 06, 44d09e1 | closed |
 | Power on the workload, typical corner | none | 13.7 mW | 06, 44d09e1 | figure |
-| Idle standard-cell power against full load | at most 16% | 8.4% on the synthesized netlist (run 02); 13.7% on the routed netlist of run 05 with its parasitics | 02, 251c093; 05, 33614ac | closed |
+| Idle standard-cell power against full load | at most 16% | 8.4% on the synthesized netlist (run 02); 12.9% on the routed netlist of run 06 with its parasitics (`make idle-power-routed`) | 02, 251c093; 06, f23f2c7 | closed |
 | DC current density | within the technology LEF | worst 8% of the Metal1 limit (VSS) | 05, 33614ac | closed |
 | Utilization as the plan counts it | 53% | 53.1% (die 2,570.40 um, 6.607 mm2) | 06, 7520f32 | closed |
 | DRC | 0 | 0 (the kit's extra rules not run) | 06, 44d09e1 | closed |
