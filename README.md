@@ -45,7 +45,7 @@ commit 7520f32 from commit 44d09e1.
 | Line and branch coverage | at least 90% | 99.4% lines, 98.2% branches | 06, 44d09e1 | closed |
 | Mutants | 26 of 30 and 14 of 20 | 24 of 30 and 14 of 20 | 06, 44d09e1 | open |
 | Bench run time in Verilator | under 40 s | 29.5 s | bench, f23f2c7 | closed |
-| CI time | at most 180 min, aim 20 | 9 min on a clean clone | CI trial, ce3279d | closed |
+| CI time | at most 180 min, aim 20 | 8 min on a clean clone, with an empty HOME | CI trial, 512dd9f | closed |
 
 The cell count is 73% over the plan's 32,000 with `WINDOWS` at its floor of
 16. The overrun is in the DC units (about 12,500 cells, against 6,000 planned),
