@@ -12,7 +12,9 @@ and in the register space, in enough detail to verify the chip from.
 Pins
 ----
 
-All signal pins are 3.3 V CMOS. Outputs drive 10 pF.
+All signal pins are 3.3 V CMOS. Outputs drive 10 pF, except ``mdio``, whose
+board load stops at 9.5 pF: with the pad's own input capacitance the net then
+stays inside the 10 pF to which the kit's bidirectional pads are characterised.
 
 .. list-table::
    :header-rows: 1

@@ -234,7 +234,7 @@ Timing budgets
      - inputs 2 to 14 ns after the ``ref_clk`` pin edge, outputs valid 2 to 12 ns after it, into 10 pF
    * - ``mdio``
      - ``func``, ``bist``
-     - against ``mdc`` at its pin: outputs with 10 ns setup and hold, inputs 0 to 300 ns after the rising edge
+     - against ``mdc`` at its pin: outputs with 10 ns setup and hold, inputs 0 to 300 ns after the rising edge, into a board load of at most 9.5 pF in every mode
    * - every port
      - ``shift``
      - inputs 2 to 20 ns after the ``core_clk`` pin edge, outputs valid 2 to 20 ns after it

@@ -39,6 +39,10 @@ set_timing_derate -late 1.05 -net_delay
 # would. The pad cell itself drives the core side.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports -filter "direction == input" *]
 set_load 10.0 [all_outputs]
+# mdio's board load stops at 9.5 pF in every mode, so that with the pad's own
+# input capacitance the net stays inside the 10 pF that the kit's bidirectional
+# pads are characterised to (Godavari-BRC specification, MDIO).
+set_load 9.5 [get_ports mdio]
 
 # mdio is bidirectional, so the board load sits on its input side too, where a
 # mid-size buffer could not drive it. The PHY's driver is given as an edge of
