@@ -11,7 +11,7 @@ SYNTH_SDC ?= sdc/func.sdc
 SYNTH_NETLIST = $(SYNTH_DIR)/godavari_chip.v
 SDC_MODES ?= func shift bist
 
-.PHONY: synth eqcheck sdc-check signoff-early
+.PHONY: synth equivalence equivalence-placed sdc-check signoff-early
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -35,7 +35,7 @@ EQ_DIR ?= $(SYNTH_DIR)/eqcheck
 EQ_SCAN ?= 0
 EQ_SCAN_PORTS = branch2_txd branch3_txd
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	@echo "eqcheck: writing the RTL reference"
 	gatesyn ref --top godavari_chip $(addprefix --lib ,$(SLOW_LIBERTY)) --three-state \
@@ -61,6 +61,11 @@ endif
 	grep -h 'Verdict' eqcheck.log run.log | tail -1; \
 	echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s, log in $(EQ_DIR)/eqcheck.log"; \
 	exit $$status
+
+# placed netlist with its scan chains against the RTL
+equivalence-placed: placed-def
+	$(MAKE) scan-netlist
+	$(MAKE) equivalence EQ_NETLIST=$(CHECKS_PLACED_NETLIST) EQ_SCAN=1 EQ_DIR=build/checks/eqcheck_placed
 
 # constraints in OpenSTA, one session a mode
 sdc-check: $(SYNTH_NETLIST)

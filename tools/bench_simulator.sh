@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Godavari-BRC bench run in Poppy
+# Godavari-BRC bench run in Poppy, called by tb/run.sh as its second simulator
 
 set -u
 files=$1
