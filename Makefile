@@ -12,7 +12,7 @@ include tools/backend.mk
 include flow/checks.mk
 include flow/project_checks.mk
 
-.PHONY: ci function units early placed-def eqcheck-placed model signoff clean
+.PHONY: ci function units early placed-def model signoff clean
 
 # Function checks of the sign-off: lock, design, bench, coverage and mutants
 function:
@@ -21,11 +21,6 @@ function:
 # Unit testbenches
 units:
 	tests/unit/run_units.sh
-
-# Placed netlist with its scan chains against the RTL
-eqcheck-placed: placed-def
-	$(MAKE) scan-netlist
-	$(MAKE) eqcheck EQ_NETLIST=$(CHECKS_PLACED_NETLIST) EQ_SCAN=1 EQ_DIR=build/checks/eqcheck_placed
 
 # Constraints and limits on the placed layout
 early: placed-def
@@ -42,7 +37,7 @@ model:
 # Every check that CI runs, with a closing count
 ci:
 	@passed=0; failed=0; \
-	for step in function synth sdc-check placed-def check-placed eqcheck-placed early check-floorplan check-floorplan-bad check-placed-bad; do \
+	for step in function synth sdc-check placed-def check-placed equivalence-placed early check-floorplan check-floorplan-bad check-placed-bad; do \
 	  echo "ci: step $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed+1)); echo "ci: $$step FAILED"; fi; \

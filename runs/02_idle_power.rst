@@ -134,7 +134,7 @@ Not checked
   the tree built below it. The ``ref_clk`` tree still reaches about 250 free
   sinks in the DC units and ports.
 * The equivalence proof of the new netlist was not run.
-* The Poppy bench runs were not repeated.
+* The bench runs in the second simulator were not repeated.
 * A frame whose delimiter follows ``crs_dv`` by less than two di-bits, while
   the core sleeps, can lose its one-cycle trunk-time capture strobe. The core
   would then keep the previous frame's time. The bench's shortest preamble is
