@@ -116,6 +116,54 @@ Utilization as the plan counts it is the standard-cell area over the core area
 that the SRAMs and their halos leave, without fill and decap cells.
 ``make utilization`` prints it for the floorplan and for the placed layout.
 
+Spare cells
+-----------
+
+Spare cells hold room for the late change, an 8-bit cycle-age count per branch
+in its ``swap_ctrl`` that reads through the register file. They are placed
+after global placement by ``flow/spare_cells.tcl``, which finds its places by
+query: one group in each bank channel, centred on the branch's swap clock gate
+and kept 8 um inside the channel, and one group at the centre of the read data
+register's low byte (``u_reg_file.reg_rdata[7:0]``). Legalization then moves
+them into free sites nearby.
+
+Each input is tied, data and scan inputs low and resets high, through tie cells
+of at most eight loads. Gates and tie cells are dont_touch, so that no repair
+removes or resizes them. Flops are left free, and their clock pins join the
+clock net of the registers beside them (the swap clock gate's output in a
+channel, the read data register's clock at the read mux), so that the tree
+builder balances them with the rest and an ECO needs no new clock wiring.
+
+The sizes come from the late change. One count needs 8 flops with reset, an
+incrementer of 7 half-adder stages (about 8 XOR and 7 AND), a saturation detect
+on all ones (2 NAND4 and a NOR2), a clear on swap (8 AND or NOR), an enable and
+the wider clock gate enable (2 gates), which is about 8 flops and 28 gates.
+Synthesis maps such logic into AOI, OAI and mux cells as well, so each channel
+gets half as many flops again and about two and a half times the gates in a
+mix of those kinds, plus two buffers for the long wire of the count toward the
+register file. Beside the read mux, the 32 bits of the four counts need an
+address decode of about 4 gates and one AND-OR per bit into the existing
+selection (about 32 AOI gates), so that group gets about twice that in AOI,
+NAND, NOR and mux cells, four buffers and four flops.
+
+=======================  ============  ===========  ==========================
+Group                    Place         Flops        Gates
+=======================  ============  ===========  ==========================
+``spare_b0`` to ``_b3``  each channel  12           70 (XOR2 6, XNOR2 6,
+                                                    NAND2 8, NOR2 8, AND2 6,
+                                                    OR2 4, A21OI 6, O21AI 6,
+                                                    NAND3 3, NOR3 3, NAND4 2,
+                                                    INV 6, MUX2 4, BUF4 2)
+``spare_rd``             read mux      4            66 (A22OI 12, A21OI 8,
+                                                    NAND2 10, NOR2 8, AND2 6,
+                                                    OR2 6, NAND4 4, INV 4,
+                                                    MUX2 4, BUF4 4)
+total                                  52           346, with 119 tie cells
+=======================  ============  ===========  ==========================
+
+The flops are ``sg13g2_dfrbpq_1`` and are not on the scan chains, so the late
+change's registers stay outside the chains, which the ECO's record states.
+
 Power grid
 ----------
 

@@ -41,7 +41,7 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
 
 # Clock tree and repair
 # The Liberty fanout limit of 8 binds the clock tree too, so the leaf clusters
