@@ -54,39 +54,24 @@ edges, the nearest row position to 100 um.
 Pad ring
 --------
 
-The pads are placed by script from the pad instances that the netlist holds.
-A pad that is missing from the order below, or an order entry without a pad,
-stops the floorplan. The pads of a side are spread evenly between the corner
-cells on whole microns, and I/O fillers close every gap, so no supply pad
-abuts another pad. North and south run west to east, east and west run south
-to north.
+The pads are placed by script from the pad instances that the netlist holds,
+in the order of the pad table ``flow/pads.csv``, which gives each pad its side
+and slot. A pad that is missing from the table, an entry without a pad, a slot
+or name given twice, or a gap in the slots of a side stops the floorplan. The
+pads of a side are spread evenly between the corner cells on whole microns,
+and I/O fillers close every gap, so no supply pad abuts another pad. North and
+south run west to east, east and west run south to north.
 
-=====  ============  ==============  ============  ==============
-Slot   North         East            South         West
-=====  ============  ==============  ============  ==============
-1      iovdd_n0      iovss_e0        iovss_s0      iovss_w0
-2      trunk_rxd_0   branch1_rxd_0   led_link_0    branch3_rxd_0
-3      trunk_rxd_1   branch1_rxd_1   led_link_1    branch3_rxd_1
-4      trunk_crs_dv  branch1_crs_dv  vss_s0        branch3_crs_dv
-5      vdd_n0        branch1_rx_er   led_link_2    branch3_rx_er
-6      trunk_rx_er   vss_e0          led_link_3    vss_w0
-7      mdio          branch1_txd_0   iovdd_s0      branch3_txd_0
-8      iovss_n0      branch1_txd_1   sync_0        branch3_txd_1
-9      ref_clk       branch1_tx_en   sync_1        branch3_tx_en
-10     core_clk      branch0_tx_en   vdd_s0        branch2_tx_en
-11     vss_n0        branch0_txd_1   sync_2        branch2_txd_1
-12     reset_n       branch0_txd_0   sync_3        branch2_txd_0
-13     mdc           vdd_e0          vss_s1        vdd_w0
-14     vdd_n1        branch0_rx_er   test_mode     branch2_rx_er
-15     trunk_txd_0   branch0_crs_dv  scan_en       branch2_crs_dv
-16     trunk_txd_1   branch0_rxd_1   bist_done     branch2_rxd_1
-17     trunk_tx_en   branch0_rxd_0   bist_fail     branch2_rxd_0
-18     iovdd_n1      iovdd_e0        iovss_s1      iovdd_w0
-=====  ============  ==============  ============  ==============
+Every pad with its slot, cell, direction, drive, supply and position is given
+in *Godavari-BRC pad list*. ``make pad-list`` writes it from the table, the
+chip top and the pad script, and ``make pad-list-check`` fails when the
+committed list no longer matches them. With ``PAD_LIST_DEF`` set to a
+floorplan DEF, the check takes the positions from the layout instead, and it
+also fails on a pad whose side or order differs from the table.
 
-Each name stands for the instance ``u_pad_<name>``. The two clock pads sit in
-slots 9 and 10 of the north side. Each branch keeps its pads next to its bank
-pair, and the scan pads of branches 2 and 3 are on the west side.
+The two clock pads sit in slots 9 and 10 of the north side. Each branch keeps
+its pads next to its bank pair, and the scan pads of branches 2 and 3 are on
+the west side.
 
 Die size
 --------
@@ -249,6 +234,10 @@ check-floorplan       checks the placed DEF against the plan
 check-floorplan-bad   runs the check on a layout with a flipped bank, which
                       must fail
 early-signoff         runs the early sign-off on the placed DEF
+pad-list              writes the pad list from the pad table
+pad-list-check        compares the pad list with its sources
+pad-list-check-bad    runs the comparison on a pad list with an edited
+                      drive, which must fail
 ====================  ========================================================
 
 The floorplan check prints each item as it runs and exits non-zero on any

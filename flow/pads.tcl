@@ -5,18 +5,41 @@ set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set die_side [expr {double([$die dx]) / $dbu}]
 
-# Pad order along each row, west to east and south to north
-set pad_order {
-  IO_NORTH {iovdd_n0 trunk_rxd_0 trunk_rxd_1 trunk_crs_dv vdd_n0 trunk_rx_er mdio iovss_n0
-            ref_clk core_clk vss_n0 reset_n mdc vdd_n1 trunk_txd_0 trunk_txd_1 trunk_tx_en iovdd_n1}
-  IO_EAST  {iovss_e0 branch1_rxd_0 branch1_rxd_1 branch1_crs_dv branch1_rx_er vss_e0 branch1_txd_0
-            branch1_txd_1 branch1_tx_en branch0_tx_en branch0_txd_1 branch0_txd_0 vdd_e0 branch0_rx_er
-            branch0_crs_dv branch0_rxd_1 branch0_rxd_0 iovdd_e0}
-  IO_SOUTH {iovss_s0 led_link_0 led_link_1 vss_s0 led_link_2 led_link_3 iovdd_s0 sync_0 sync_1
-            vdd_s0 sync_2 sync_3 vss_s1 test_mode scan_en bist_done bist_fail iovss_s1}
-  IO_WEST  {iovss_w0 branch3_rxd_0 branch3_rxd_1 branch3_crs_dv branch3_rx_er vss_w0 branch3_txd_0
-            branch3_txd_1 branch3_tx_en branch2_tx_en branch2_txd_1 branch2_txd_0 vdd_w0 branch2_rx_er
-            branch2_crs_dv branch2_rxd_1 branch2_rxd_0 iovdd_w0}
+# Read the pad order from the pad table, slots west to east and south to north
+set rows {north IO_NORTH east IO_EAST south IO_SOUTH west IO_WEST}
+set table [file join [file dirname [info script]] pads.csv]
+set stream [open $table]
+set lines [split [string trim [read $stream]] \n]
+close $stream
+set slots {}
+set seen {}
+foreach line [lrange $lines 1 end] {
+  lassign [split [string trim $line] ,] side slot name
+  if {![dict exists $rows $side] || ![string is integer -strict $slot] || $name eq ""} {
+    utl::error FLW 4 "Pad table line \"$line\" is not a side, a slot and a name."
+  }
+  if {[dict exists $slots $side $slot] || [dict exists $seen $name]} {
+    utl::error FLW 5 "Pad table gives $side slot $slot or pad $name twice."
+  }
+  dict set slots $side $slot $name
+  dict set seen $name 1
+}
+
+# Refuse gaps in the slots, since the spacing counts the pads of a side
+set pad_order {}
+dict for {side row} $rows {
+  set names {}
+  if {![dict exists $slots $side]} {
+    utl::error FLW 7 "Pad table gives no pad on the $side side."
+  }
+  set count [dict size [dict get $slots $side]]
+  for {set slot 1} {$slot <= $count} {incr slot} {
+    if {![dict exists $slots $side $slot]} {
+      utl::error FLW 6 "Pad table has no $side slot $slot, though it gives $count pads on that side."
+    }
+    lappend names [dict get $slots $side $slot]
+  }
+  dict set pad_order $row $names
 }
 
 # Find the pads

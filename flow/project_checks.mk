@@ -50,7 +50,7 @@ CURRENT_DENSITY = openroad -python -exit $(PROJECT_ROOT)/scripts/current_density
 IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --netlist $(CHECKS_NETLIST) --simulate '$(CHECKS_GATE_SIM)' \
   --liberty $(CHECKS_TYPICAL_LIBS) --sdc $(CHECKS_SDC) $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF))
 
-.PHONY: project-checks idle-power-routed top-layer top-layer-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-bad \
+.PHONY: project-checks pad-list pad-list-check pad-list-check-bad idle-power-routed top-layer top-layer-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-bad \
   idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
   swap-visibility swap-visibility-bad
 
@@ -138,8 +138,40 @@ top-layer-bad:
 	@echo "top-layer-bad: tests/cases/top_layer_bad.def, which must fail"
 	@$(call CHECKS_EXPECT_FAIL,python3 $(PROJECT_ROOT)/scripts/check_top_layer.py $(CHECKS_CASES)/top_layer_bad.def,$(CHECKS_OUT)/top_layer_bad/check.log,top-layer-bad,FAIL data_out has 1 wire segments)
 
+# Pad list from the pad table
+# Without PAD_LIST_DEF the positions are worked out as the pad script places the
+# pads. With a floorplan or later DEF they are read from that layout, where every
+# pad must lie on the side and in the order that the table gives.
+PAD_LIST_DEF ?=
+PAD_LIST_DOC ?= $(PROJECT_ROOT)/doc/pad_list.rst
+PAD_LIST = python3 $(PROJECT_ROOT)/scripts/pad_list.py \
+  --lef $(CHECKS_PLATFORM)/lef/sg13g2_io.lef --lef $(CHECKS_PLATFORM)/lef/bondpad_70x70.lef \
+  $(if $(PAD_LIST_DEF),--def $(PAD_LIST_DEF))
+
+pad-list:
+	@$(PAD_LIST) --out $(PROJECT_ROOT)/doc/pad_list.rst
+
+# Regenerate the pad list into build and compare it with the committed one
+pad-list-check:
+	@mkdir -p $(CHECKS_OUT)/pad_list
+	@$(PAD_LIST) --out $(CHECKS_OUT)/pad_list/pad_list.rst
+	@if diff -u $(PAD_LIST_DOC) $(CHECKS_OUT)/pad_list/pad_list.rst > $(CHECKS_OUT)/pad_list/diff.txt; then \
+	  echo "pad-list-check: PASS, $(PAD_LIST_DOC) matches its sources"; \
+	else head -40 $(CHECKS_OUT)/pad_list/diff.txt; \
+	  echo "pad-list-check: FAIL, $(PAD_LIST_DOC) differs from its sources, so run make pad-list"; exit 1; fi
+
+# Expect a hand-edited drive in the pad list to be caught
+pad-list-check-bad:
+	@mkdir -p $(CHECKS_OUT)/pad_list_bad
+	@echo "pad-list-check-bad: the pad list with the drive of mdc edited to 30 mA, which must fail"
+	@sed '/^north  13    mdc /s/16 mA/30 mA/' $(PROJECT_ROOT)/doc/pad_list.rst > $(CHECKS_OUT)/pad_list_bad/pad_list.rst
+	@grep -q '^north  13    mdc .*30 mA' $(CHECKS_OUT)/pad_list_bad/pad_list.rst || \
+	  { echo "pad-list-check-bad: FAIL, the edit no longer applies to the pad list"; exit 1; }
+	@$(call CHECKS_EXPECT_FAIL,$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/project_checks.mk pad-list-check \
+	  PAD_LIST_DOC=$(CHECKS_OUT)/pad_list_bad/pad_list.rst CHECKS_OUT=$(CHECKS_OUT)/pad_list_bad,$(CHECKS_OUT)/pad_list_bad/check.log,pad-list-check-bad,^-north +13 +mdc .*30 mA)
+
 # Every project check and every bad input, with a closing count
-CHECKS_ALL ?= check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
+CHECKS_ALL ?= pad-list-check pad-list-check-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
   idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
   swap-visibility swap-visibility-bad top-layer top-layer-bad
 project-checks:
