@@ -1,0 +1,25 @@
+# Late change: synthesis of the changed RTL and the ECO on the frozen routed database
+
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/godavari/eco
+ECO_FINAL_DIR := $(FLOW_WORK)/results/final_eco
+
+.PHONY: eco-synth eco-layout
+
+# Synthesize the changed RTL with the frozen script and constraints
+eco-synth: eco-src
+	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# Patch the frozen routed database, route what changed, fill, and stream the GDS
+eco-layout: eco-plan
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	rm -f $(ECO_RESULTS)/6_*
+	$(ORFS) FLOW_VARIANT=eco ECO_EDITS=$(abspath $(ECO_EDITS)) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco run
+	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco-layout: the ECO wrote no database"; exit 1; }
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	mkdir -p $(ECO_FINAL_DIR)/work
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DIR)/godavari_chip.def
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/flow/finish_gds.py $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/godavari_chip.gds \
+	  --work $(ECO_FINAL_DIR)/work
