@@ -11,6 +11,8 @@ include tools/flow.mk
 include tools/backend.mk
 include flow/checks.mk
 include flow/project_checks.mk
+include flow/eco.mk
+include tools/eco.mk
 
 .PHONY: ci function units early placed-def model signoff clean
 
@@ -45,8 +47,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Full sign-off from a clean checkout, outside CI: the layout to GDS, the sign-off
-# with its record, and the project's own checks
+# Full sign-off from a clean checkout, outside CI: the frozen layout to GDS and
+# its sign-off with its record, the late change as an ECO on that layout and its
+# sign-off, and the project's own checks
+SIGNOFF_ECO_CONFIG := signoff/godavari_eco.toml
 signoff:
 	$(MAKE) synth
 	$(MAKE) place
@@ -54,8 +58,12 @@ signoff:
 	$(MAKE) route
 	$(MAKE) finish
 	$(MAKE) layout-picture
-	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/godavari; status=$$?; \
-	  $(MAKE) project-checks || status=1; exit $$status
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/godavari || status=1; \
+	$(MAKE) eco-layout eco-picture || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) --record --out $(SIGNOFF_OUT)/godavari_eco || status=1; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,37 @@
+# Late change: the changed sources and the ECO plan
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_EDITS := $(ECO_DIR)/edits.tcl
+ECO_PLAN := $(ECO_DIR)/plan.txt
+ECO_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+               $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+ECO_SOURCES = $(shell git ls-files rtl tb doc tests sdc design.json)
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: eco-src eco-plan
+
+# Copy the frozen sources and apply the patches, again only when their content changed
+eco-src:
+	@mkdir -p $(ECO_DIR)
+	@stamp=$$(cat $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_tree.py | sha256sum | cut -c1-16); \
+	if [ -f $(ECO_SRC)/.stamp ] && [ "$$(cat $(ECO_SRC)/.stamp)" = "$$stamp" ]; then \
+	  echo "eco-src: $(ECO_SRC) is up to date"; exit 0; fi; \
+	python3 scripts/eco_tree.py --out $(ECO_SRC) $(ECO_PATCHES) && echo $$stamp > $(ECO_SRC)/.stamp
+
+# Compare the frozen layout with the changed synthesis and write the database edits
+eco-plan: eco-synth
+	python3 scripts/eco_cones.py --liberty $(ECO_LIBERTY) \
+	  --frozen $(FLOW_RESULTS)/6_final.v --frozen-def $(FINAL_DEF) \
+	  --frozen-synth $(SYNTH_NETLIST) --changed $(ECO_SYNTH_DIR)/godavari_chip.v \
+	  --tcl $(ECO_EDITS) --report $(ECO_PLAN)
+
+# Picture of the layout after the ECO
+ECO_FINAL_DEF = build/flow/results/final_eco/godavari_chip.def
+.PHONY: eco-picture
+eco-picture:
+	cd $(dir $(ECO_FINAL_DEF)) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(ECO_FINAL_DEF)) \
+	  LAYOUT_IMAGE=$(abspath doc/layout_eco.png) LAYOUT_RESOLUTION=4.0 openroad -exit -threads 4 $(abspath flow/layout_image.tcl)

@@ -1,0 +1,92 @@
+# Functional ECO on the frozen routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+set block [ord::get_db_block]
+set start_insts {}
+foreach inst [$block getInsts] {
+  dict set start_insts [$inst getName] 1
+}
+puts "eco: [dict size $start_insts] instances in the frozen database"
+
+# Open an incremental global route before any edit
+source $::env(DESIGN_DIR)/global_route.tcl
+remove_fillers
+global_route -start_incremental
+
+# Apply the edits that the cone comparison wrote
+source $::env(ECO_EDITS)
+
+# Legalize the new cells alone
+# Every other cell is locked for the legalizer and released again after it, so
+# that no frozen cell moves.
+set new_names {}
+foreach inst $::eco_new_insts {
+  dict set new_names [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [llength $::eco_new_insts] new cells legalized, [llength $locked] cells held in place"
+
+# Drop the wiring of every net whose pins changed
+set rerouted 0
+foreach name [lsort -unique $::eco_touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Route, then repair antennas on the new wires
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill the rows again and join the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Count what changed against the frozen database
+set added 0
+set kept 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]]} {
+    incr kept
+  } elseif {![string match FILLER* [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco: $added instances added by name, $kept kept, [expr {[dict size $start_insts] - $kept}] gone by name (fill cells included)"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
