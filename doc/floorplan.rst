@@ -248,6 +248,106 @@ each pair facing its channel, a channel of 95 to 105 um, the keep-outs, halos
 and mouth blockages, and a utilization of at most 60 %. The 7 points over the
 53 % of the floorplan leave room for the scan enable tree and placement repair.
 
+Hand-off views
+--------------
+
+Chip integration receives the finished layout as a set of views, which
+``make views`` builds from the router's database (``6_final.odb``), the final
+DEF and the GDS of ``make finish``. They go to ``build/views/godavari`` and
+are never committed. The run takes two to three minutes on four threads.
+
+============================  ================================================  ===================
+File                          Contents                                          Corners
+============================  ================================================  ===================
+``godavari.gds``              GDS with seal ring and fill, copied unchanged     all
+``godavari.lef``              abstract with the bond pads as pins               all
+``godavari.v``                netlist without supplies                          all
+``godavari_pg.v``             netlist with supply connections                   all
+``godavari_<corner>.lib``     timing model of the func mode                     slow, typical, fast
+``godavari_<corner>.spef``    parasitics extracted from the routed layout       slow, typical, fast
+``godavari_<mode>.sdc``       func, shift and bist constraints, flattened with  all
+                              propagated clocks
+``README.txt``                each file with its corner, the layout files,
+                              the commit and the check results
+============================  ================================================  ===================
+
+The slow and fast corners use the libraries of the layout settings
+(``SLOW_LIB_FILES`` and ``FAST_LIB_FILES``). The typical corner uses the kit's
+``typ_1p20V_25C`` libraries, with ``typ_1p2V_3p3V_25C`` for the pads.
+
+Each timing model is written in a session of its own corner, with that
+corner's parasitics, because with several corners loaded the fast model takes
+the slow corner's delays and hides hold misses at the next level. The models
+are written from the func mode without its ``set_driving_cell`` lines, since a
+driving cell would be counted into every arc that starts at a port. Path
+exceptions with ``-through`` or ``-to`` are left out of the models, so a model
+can be tighter than the layout's own timing.
+
+Note that the kit's extraction rules (``IHP_rcx_patterns.rules``) hold one
+process corner. The three SPEF files therefore carry the same resistance and
+capacitance, and the corners differ only in their cell libraries. The make
+output and the README say so on every run.
+
+The netlists leave out fill cells, I/O fillers and corner cells. The bond pads
+stay in, because the extracted nets of the signal pads end on their pins, and
+they link as black boxes since they have no Liberty view. In the netlist with
+supplies, the SRAM supply pins carry the names of the SRAM's LEF (``VDD!``,
+``VDDARRAY!``, ``VSS!``), which its Liberty gives without the ``!``.
+
+To build the views of another layout, such as an ECO, give its folder and a
+name::
+
+    make views VIEWS_LAYOUT=<folder> VIEWS_NAME=godavari_eco
+
+The folder must hold exactly one ``.odb``, ``.def``, ``.gds`` and ``.sdc``
+file, or you name them with ``VIEWS_ODB``, ``VIEWS_DEF``, ``VIEWS_GDS`` and
+``VIEWS_SDC``. The views go to ``build/views/<name>`` unless ``VIEWS_OUT``
+says otherwise. The mode constraints always come from ``sdc/`` of your
+checkout, and the check compares the func mode with the layout's own SDC.
+
+Every view is read back by ``scripts/check_views.py`` before the README is
+written, and a view that fails to build or to pass stops the target with a
+non-zero exit. The check covers the following:
+
+==========  ==================================================================
+View        Check
+==========  ==================================================================
+GDS         one top cell ``godavari_chip`` as large as the die of the DEF,
+            the seal ring, and fill on Activ, GatPoly and Metal1 to TopMetal2
+LEF         read by OpenROAD, a pin of the netlist's direction for each port,
+            the four supplies as power or ground, one pin shape for each of
+            the 72 bond pads, and the die size
+netlists    linked in OpenSTA at the typical corner, with only the bond pads
+            as black boxes and only supply pins missing from the libraries
+Liberty     read in OpenSTA with the netlist's ports as pins, arcs counted by
+            kind and timed through an instance at 10 pF, and a
+            clock-to-output delay that falls from slow to typical to fast
+SPEF        read onto the netlist at its own corner, with at most 5 drivers
+            that have loads and no parasitics
+SDC         read onto the netlist without a warning, with every clock
+            propagated, and the func mode equal to the layout's SDC apart
+            from library names
+==========  ==================================================================
+
+``make views-check-bad`` runs the LEF check on a truncated LEF and on one
+without the pin ``mdio``, both of which must fail.
+
+On the frozen layout the check gave the following:
+
+================================  ============================================
+Figure                            Value
+================================  ============================================
+LEF pins                          52 signal and 4 supply pins on 72 bond pads
+cells in the netlists             69,607, bond pads included
+arcs in each timing model         114
+``core_clk`` to ``bist_done``     10.24 ns slow, 6.43 ns typical, 4.32 ns
+at 10 pF                          fast
+extracted nets                    69,444 with 914.5 pF in all, the same at
+                                  every corner
+unannotated drivers               402, none with a load (spare cells and four
+                                  unloaded outputs)
+================================  ============================================
+
 Results at RTL freeze
 ---------------------
 
