@@ -193,3 +193,6 @@ spare_group $block rd $read_gates $read_flops $spare_flop $rclk $rx $ry \
   [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 puts "spare_cells: read mux group at ([expr {double($rx) / $dbu}], [expr {double($ry) / $dbu}]) um on [$rclk getName]"
 puts "spare_cells: $::spare_cell_count cells, $::spare_flop_count of them flops"
+
+# Join the new cells' supply pins
+global_connect
