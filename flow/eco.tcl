@@ -39,7 +39,60 @@ foreach inst $locked {
 check_placement -verbose
 puts "eco: [llength $::eco_new_insts] new cells legalized, [llength $locked] cells held in place"
 
+# Repair the new logic alone
+# Frozen cells are dont_touch, so that repair sizes and buffers only the new
+# cells and the nets that they load, and locked again around legalization.
+set frozen_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]] && ![string match spare_* [$inst getName]]
+      && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend frozen_cells $inst
+  }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $frozen_cells {
+  $inst setDoNotTouch 0
+}
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 # Drop the wiring of every net whose pins changed
+# That is every net of the edits and every net on a cell that the edits or the
+# repair added.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {([dict exists $start_insts $name] && ![string match spare_* $name])
+      || ([string match spare_* $name] && ([$inst isDoNotTouch] || [string match spare_*_ff* $name]))} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend ::eco_touched_nets [$net getName]
+    }
+  }
+}
 set rerouted 0
 foreach name [lsort -unique $::eco_touched_nets] {
   set net [$block findNet $name]

@@ -374,7 +374,7 @@ def main():
     parser.add_argument("--changed", required=True, help="netlist synthesized from the changed RTL")
     parser.add_argument("--tcl", required=True, help="database edits to write")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--spare-radius", type=float, default=250.0, help="um")
+    parser.add_argument("--spare-radius", type=float, default=100.0, help="um")
     parser.add_argument("--max-cells", type=int, default=2000)
     parser.add_argument("--sweep", action="store_true",
                         help="remove the logic left without loads; by default it stays in place, unloaded")

@@ -14,8 +14,8 @@ gds = "build/flow/results/final_eco/godavari_chip.gds"
 [frozen]
 start = "build/flow/results/final/godavari_chip.def"
 keep = ["outline", "pins", "pin_order", "placement"]
-except = ["spare_*", "FILLER*"]
-reason = "spare flops take the names of the new registers, and fill cells give way to the new cells and are placed again; the old clock gate enables of swap_ctrl, which the changed cones replace, stay in place without loads"
+except = ["spare_*"]
+reason = "spare flops take the names of the new registers; the old clock gate enables of swap_ctrl, which the changed cones replace, stay in place without loads"
 
 # Instances changed against the frozen layout
 [[goal]]
