@@ -77,6 +77,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Hold every frozen cell through routing
+# The router shifts cells beside a crowded pin unless they are locked.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
 # Drop the wiring of every net whose pins changed
 # That is every net of the edits and every net on a cell that the edits or the
 # repair added.
@@ -124,6 +134,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 # Fill the rows again and join the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Count what changed against the frozen database
 set added 0

@@ -22,7 +22,7 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 4096
+WIDTH = 131072
 MASK = (1 << WIDTH) - 1
 SKIP_PINS = {"SCD", "SCE"}
 
@@ -374,7 +374,7 @@ def main():
     parser.add_argument("--changed", required=True, help="netlist synthesized from the changed RTL")
     parser.add_argument("--tcl", required=True, help="database edits to write")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--spare-radius", type=float, default=100.0, help="um")
+    parser.add_argument("--spare-radius", type=float, default=150.0, help="um")
     parser.add_argument("--max-cells", type=int, default=2000)
     parser.add_argument("--sweep", action="store_true",
                         help="remove the logic left without loads; by default it stays in place, unloaded")
@@ -671,6 +671,9 @@ def main():
                         points.append(new_gates[other]["place"])
                     elif kind == "inst" and place_of(other):
                         points.append(place_of(other))
+            # the endpoint that the cone serves counts three times
+            if gate["near"]:
+                points.extend([gate["near"]] * 3)
             if points:
                 gate["place"] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
