@@ -31,6 +31,7 @@ eco-route: eco-plan
 # Prove the netlist of the ECO layout equal to the changed RTL, with its scan chains
 .PHONY: eco-equivalence
 eco-equivalence:
+	@mkdir -p build/checks
 	$(MAKE) scan-netlist CHECKS_PLACED_ODB=$(ECO_RESULTS)/6_final.odb CHECKS_PLACED_NETLIST=$(abspath $(ECO_DIR))/netlist/godavari_eco.v
 	$(MAKE) equivalence EQ_NETLIST=$(ECO_DIR)/netlist/godavari_eco.v EQ_SCAN=1 EQ_DIR=$(ECO_DIR)/eqcheck \
 	  EQ_STAGES=$(ECO_SYNTH_DIR)/stages RTL_FILES="$(ECO_RTL_FILES)"
