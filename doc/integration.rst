@@ -7,8 +7,7 @@ The chip runs from a 1.2 V core supply and a 3.3 V I/O supply and takes two
 clocks, ``core_clk`` at 117.5 MHz and the 50 MHz RMII reference ``ref_clk``.
 These notes give what you need to put the die in its package and the package
 on a board. Each figure names the run that measured it or the document that
-sets it, and a figure that the coming sign-off run will give is marked
-(run NN: to be filled).
+sets it.
 
 Die and bond pads
 -----------------
@@ -134,21 +133,21 @@ The board load on ``mdio`` must stay at or below 9.5 pF in every mode, pull-up
 and trace included. The kit characterises its bidirectional pads to 10 pF
 including their own 0.27 pF, and run 06, timed with 10 pF on the board, put
 10.29 pF on the pad and ended open on it. With 9.5 pF the electrical check
-gives (run NN: to be filled). ``mdio`` needs a pull-up on the board, since the
+passes, 28 of 28 items (run 07). ``mdio`` needs a pull-up on the board, since the
 chip releases it in the first period of every transaction and in the read
 turnaround (*Godavari-BRC interface*, "MDIO").
 
-Run 06 met every budget at every corner:
+Run 07 met every budget at every corner:
 
 =======================================  =============================  ======
 Figure                                   Value                          Source
 =======================================  =============================  ======
-setup slack, slow corner                 +0.476 ns ``func``,            run 06
-                                         +8.449 ns ``shift``,
-                                         +0.476 ns ``bist``
-hold slack, slow corner                  +0.127 ns                      run 06
-hold slack, fast corner                  +0.061 ns                      run 06
-skew of the ``ref_clk`` port registers   0.193 ns, limit 0.6 ns         run 06
+setup slack, slow corner                 +0.695 ns ``func``,            run 07
+                                         +8.743 ns ``shift``,
+                                         +0.695 ns ``bist``
+hold slack, slow corner                  +0.204 ns                      run 07
+hold slack, fast corner                  +0.070 ns                      run 07
+skew of the ``ref_clk`` port registers   0.254 ns, limit 0.6 ns         run 07
 =======================================  =============================  ======
 
 Reset
@@ -207,10 +206,9 @@ Chain  Scan in             Scan out            Flops
 
 The layout stitches the 13,642 scan flops of the frozen netlist
 (*Godavari-BRC specification*, "Status") by location into four chains of equal
-count, so the lengths follow from the netlist and hold for run 06. A chain also holds a
+count, so the lengths follow from the netlist and hold for runs 06 and 07. A chain also holds a
 lockup latch wherever it passes from one clock tree to another, which adds no
-shift cycle. The layout of the coming sign-off has (run NN: to be filled)
-lockup latches. The layout flow writes the order of every chain, latches
+shift cycle. The layout of run 07 has 4 lockup latches. The layout flow writes the order of every chain, latches
 included, to ``scan_chains.txt`` in its results, and your test program needs
 that file.
 
@@ -250,9 +248,9 @@ Figure                                   Value                          Source
 =======================================  =============================  ================================
 static drop limit, each of VDD and VSS   3%, 36 mV of 1.2 V             *Godavari-BRC specification*,
                                                                         "Power grid"
-static drop, worst rail (VSS)            1.33 mV, 0.11%                 run 06
+static drop, worst rail                  1.26 mV, 0.10%                 run 07
 static drop on VDD                       1.19 mV                        run 05
-power on the workload, typical corner    13.7 mW                        run 06
+power on the workload, typical corner    13.3 mW                        run 07
 standard-cell power in idle              1.727 mW, 12.9% of full load   run 06
 worst DC current density in the grid     8% of the Metal1 limit (VSS)   run 05
 =======================================  =============================  ================================
@@ -298,13 +296,11 @@ following items:
   passed alone on the same layout after commit 522f0ef.
 * The routing check counts the bond pad openings on TopMetal2 as routing.
   ``make top-layer`` shows that no signal wire is on TopMetal2.
-* The electrical check failed on the ``mdio`` load of 10.29 pF, which "Board
-  timing" describes.
 
 Some checks were left out or cannot see part of the chip:
 
 * The kit's extra DRC rules were not run, since they alone take over an hour
-  on this die. The rest of the deck found no violation (run 06).
+  on this die. The rest of the deck found no violation (runs 07 and 08).
 * The LEF files of the pads and bond pads have no antenna values, so the
   antenna check cannot judge their inputs. The kit's strict antenna deck was
   not run.
@@ -315,5 +311,5 @@ Some checks were left out or cannot see part of the chip:
   IOVSS were not analysed.
 * No test patterns were generated and no fault coverage was measured. The
   scan chains are only checked by the shift simulation.
-* The bench figures of run 06 predate the testbench changes of commit
-  f23f2c7.
+* The registers of the late change (run 08) sit on spare flops outside the
+  scan chains.

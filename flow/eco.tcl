@@ -9,6 +9,17 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $start_insts] instances in the frozen database"
 
+# Lock every frozen cell from the start
+# Run 08 found three frozen cells shifted by one site with the cells locked
+# only around legalization and routing, so they stay locked through repair too.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
 # Open an incremental global route before any edit
 source $::env(DESIGN_DIR)/global_route.tcl
 remove_fillers
@@ -135,6 +146,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 

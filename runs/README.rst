@@ -90,3 +90,21 @@ decided something.
      - 2 edges, cleared in detailed routing
      - 0
      - 1,403,271 cells, die 6,606,956
+   * - 07 release 1.0 sign-off, frozen chip with spare cells
+     - 6cf4394
+     - GDS, sign-off
+     - 0.695
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - 69,453 cells, die 6,606,956
+   * - 08 late change as an ECO on run 07's layout
+     - 6cf4394
+     - GDS, sign-off
+     - @ECOSETUP@
+     - 0
+     - @ECOHOLD@
+     - 0
+     - @ECODRC@
+     - @ECOCELLS@

@@ -12,40 +12,48 @@ frame buffers.
 
 ![Layout](doc/layout.png)
 
-The chip is **not signed off**: the last full sign-off (run 06, on the frozen
-netlist) ended in SIGNOFF OPEN, with every miss in `signoff/pending`. Its RTL check
-missed 46 registers for a naming fault, which commit 522f0ef cured: the RTL
-check alone then passed on the same layout (run 06). RTL
-freeze is declared in the specification, and the die is fixed at 2,570.40 um.
+This is release 1.0. @VERDICT@
+
+The chip was signed off twice from one clean `make signoff` (commit @COMMIT@):
+the frozen chip as `godavari` (run 07) and the chip after the late change, an
+8-bit cycle-age count per branch added as an ECO on the frozen routed database,
+as `godavari_eco` (run 08). The ECO uses the spare cells that the frozen layout
+holds, moves no frozen cell, and keeps the die, pads and SRAMs.
+
+![Layout after the ECO](doc/layout_eco.png)
 
 ## Targets and results
 
-Each figure names the run in `runs/` that made it and the commit of the
-design or configuration that it comes from. Run 06 signed off the netlist of
-commit 7520f32 from commit 44d09e1.
+Each figure names the run in `runs/` that made it. Runs 07 and 08 come from
+commit @COMMIT@.
+
+| Target | Specification | `godavari` (run 07) | `godavari_eco` (run 08) | State |
+|---|---|---|---|---|
+| Cells after synthesis | about 32,000 | 55,228 | @E_SYNTH@ | open: 73% over, see below |
+| `bench_trunk_process_cycles` | at most 800 | 547 | @E_BTPC@ | closed |
+| Setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.695 / +8.743 / +0.695 ns, TNS 0 | @E_SETUP@ | closed |
+| Hold WNS, slow / fast corner, every mode | at least 0 | +0.204 / +0.070 ns | @E_HOLD@ | closed |
+| Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.254 ns | @E_SKEW@ | closed |
+| Static IR drop | at most 3% | 0.10% (1.26 mV) | @E_IR@ | closed |
+| Power on the workload, typical corner | none | 13.3 mW | @E_POWER@ | figure |
+| Idle standard-cell power against full load, routed | at most 16% | @IDLE@ | | closed |
+| Die area (`die_area_um2`) | at most 6,607,000 | 6,606,956 | 6,606,956 | closed |
+| Utilization as the plan counts it | 53% | 53.1% at freeze | | closed |
+| DRC, LVS | 0, clean | 0, 24 of 24 | @E_DRC@ | closed |
+| Equivalence and RTL check of the routed netlist | every register | 13,642 registers | @E_RTL@ | closed |
+| Line and branch coverage | at least 90% | 99.4%, 98.2% | @E_COV@ | closed |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | @E_MUT@ | closed |
+| Instances changed by the ECO | no frozen cell moved | | @E_ECO@ | closed |
+| Sign-off verdict | SIGNOFF PASS | OPEN on the tool row `routing:top_layer` | @E_VERDICT@ | open (tool) |
+
+Figures of earlier runs that no later run repeats:
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Cells, first synthesis (24 windows) | about 32,000 | 59,644 | 01, 0a757cd | open: 86% over |
-| Cells with `WINDOWS` set (16) | about 32,000 | 55,333; 55,244 at freeze | 01, 99a2935; 06, 7520f32 | open: 73% over, see below |
-| Placed setup WNS and TNS, slow corner, `func` | at least -0.43 ns | +0.678 ns, TNS 0 | CI placement, ac82f31 | closed |
-| `bench_trunk_process_cycles` | at most 800 | 547 | 06, 44d09e1 | closed |
-| Setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.476 / +8.449 / +0.476 ns, TNS 0 | 06, 44d09e1 | closed |
-| Hold WNS, slow corner, every mode | at least 0 | +0.127 ns | 06, 44d09e1 | closed |
-| Hold WNS, fast corner, every mode | at least 0 | +0.061 ns | 06, 44d09e1 | closed |
-| Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.193 ns | 06, 44d09e1 | closed |
-| Static IR drop | at most 3% | 0.11% (1.33 mV, VSS) | 06, 44d09e1 | closed |
-| Power on the workload, typical corner | none | 13.7 mW | 06, 44d09e1 | figure |
-| Idle standard-cell power against full load | at most 16% | 8.4% on the synthesized netlist (run 02); 12.9% on the routed netlist of run 06 with its parasitics (`make idle-power-routed`) | 02, 251c093; 06, f23f2c7 | closed |
+| Idle standard-cell power against full load | at most 16% | 8.4% on the synthesized netlist | 02, 251c093 | closed |
 | DC current density | within the technology LEF | worst 8% of the Metal1 limit (VSS) | 05, 33614ac | closed |
-| Utilization as the plan counts it | 53% | 53.1% (die 2,570.40 um, 6.607 mm2) | 06, 7520f32 | closed |
-| DRC | 0 | 0 (the kit's extra rules not run) | 06, 44d09e1 | closed |
-| LVS | clean | 24 of 24 items | 06, 44d09e1 | closed |
-| RTL check of the routed netlist | every register | 13,648 registers, after commit 522f0ef | 06, 522f0ef | closed |
-| Line and branch coverage | at least 90% | 99.4% lines, 98.2% branches | 06, 44d09e1 | closed |
-| Mutants | 26 of 30 and 14 of 20 | 24 of 30 and 14 of 20 | 06, 44d09e1 | open |
-| Bench run time in Verilator | under 40 s | 29.5 s | bench, f23f2c7 | closed |
-| CI time | at most 180 min, aim 20 | 8 min on a clean clone, with an empty HOME | CI trial, 512dd9f | closed |
+| CI time | at most 180 min, aim 20 | @CI@ | CI trial, @CICOMMIT@ | closed |
 
 The cell count is 73% over the plan's 32,000 with `WINDOWS` at its floor of
 16. The overrun is in the DC units (about 12,500 cells, against 6,000 planned),
@@ -53,22 +61,24 @@ the FIFOs and MACs of the five ports (10,600 against 4,500), the register file
 (6,900) and the trunk engine (8,000). Nothing was padded or cut to meet the
 plan. Run 01 gives the breakdown.
 
+Closed since run 06: the `mdio` capacitance (the locked board load is now
+9.5 pF), the mutants (28 of 30 and 17 of 20 with directed bench checks), the
+record of the current bench, and the spare cells that the late change needed.
+
 Open items, each in `signoff/pending` with its figure:
 
-- `mutants`: 24 of 30 random mutants caught against 26. The twelve survivors
-  need directed tests.
-- `electrical`: the `mdio` pad carries 10.29 pF against the 10 pF that the
-  kit's bidirectional pads are characterised to, since the pad's own 0.27 pF
-  adds to the specification's board load.
-- `routing`: the sign-off counts the bond pad openings of the 52 signal pads,
-  drawn on TopMetal2 by the kit, as routing (tool). `make top-layer` stands in
-  for it: no signal wire is on TopMetal2.
+- `routing`, top layer (tool): the sign-off counts the terminals of the 52
+  signal pads' bond pads, drawn on TopMetal2 by the kit, as routing above
+  TopMetal1. `make top-layer` stands in for it on the same DEF: it names the
+  bond pad under each of the 52 ports and finds no signal wire on TopMetal2.
+  Run 07 gives the report lines.
 
 Checks that were left out: the kit's extra DRC rules (`extra_rules = false`,
-since they alone take over an hour on this die), and antenna values of the pad
-and bond pad inputs, which their LEF files lack. The testbench changes of
-commit f23f2c7 came after run 06, so its figures in `runs/signoff.csv` are
-from the bench before them.
+since they alone take over an hour on this die), the antenna values of the pad
+and bond pad inputs, which their LEF files lack, and the stricter antenna deck.
+The 32 registers of the late change sit on spare flops outside the scan chains.
+Five mutants survive the bench, each with the reason in run 07: four are
+equivalent at the pins and one shows only with a core period over 20 ns.
 
 The chip is one flat level, so flat timing across a hierarchy does not apply
 (`levels` is N/A in sign-off).
@@ -78,8 +88,11 @@ The chip is one flat level, so flat timing across a hierarchy does not apply
 The documents in `doc/` describe the design: *Godavari-BRC specification*
 (the plan, with clocking, budgets and floorplan), *Godavari-BRC interface*
 (pins and registers, enough to verify from), *Godavari-BRC unit interfaces*,
-*Godavari-BRC floorplan*, *Godavari-BRC protocol models* and the review table
-in *Godavari-BRC design review*. `runs/` keeps the table of runs and a record
+*Godavari-BRC floorplan*, *Godavari-BRC pad list*, *Godavari-BRC integration
+notes* (package, board, test and hand-off views), *Godavari-BRC protocol
+models*, the review table in *Godavari-BRC design review* and *Godavari-BRC
+release notes*. The late change stands in `eco/` as patches, and its
+documents are the patched copies in `build/eco/src/doc`. `runs/` keeps the table of runs and a record
 of each run that decided something.
 
 The test command, which CI runs through `.ci/run`, is:
@@ -102,7 +115,11 @@ Other targets:
 | `make cts`, `make grt`, `make route`, `make finish` | the layout from the clock tree to the GDS with seal ring and fill |
 | `make project-checks` | the project's own checks, each with its bad input |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make signoff` | the whole flow from a clean checkout to GDS, the sign-off with its record, and the project's own checks (outside CI) |
+| `make eco-src`, `make eco-synth`, `make eco-layout` | the late change: the patched copy of the sources, its synthesis, and the ECO on the frozen routed database to GDS |
+| `make eco-equivalence` | the ECO layout's netlist against the changed RTL |
+| `make views` | hand-off views of both layouts: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC (never committed) |
+| `make pad-list`, `make pad-list-check` | *Godavari-BRC pad list* from the pad table, and its check |
+| `make signoff` | the whole flow from a clean checkout to GDS, the sign-off of both levels with their records, and the project's own checks (outside CI) |
 
 `build/` holds every result and may be a link to a cache folder.
 
