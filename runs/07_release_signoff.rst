@@ -5,7 +5,8 @@ Run 07: release 1.0 sign-off of the frozen chip
 ``build/`` empty: synthesis, the layout to GDS with the spare cells of the late
 change, the sign-off of ``godavari`` with ``--record``, the late change as an
 ECO on that layout and its sign-off (run 08), and the project's checks. It
-took @MINUTES@ minutes. This record covers ``godavari``.
+took about three hours on a machine shared with other runs, the ECO half
+included. This record covers ``godavari``.
 
 .. code-block:: text
 
@@ -203,7 +204,19 @@ ports and finds no signal wire on TopMetal2:
 Release bars
 ------------
 
-@RELEASE@
+``signoff run signoff/godavari.toml --release`` ran once on the same build,
+with its own output folder. The release bars allow no pending row, so the
+top-layer item, pending above as a tool row, fails there. The record, checked
+against the figures that run 07 had just written, passes 22 of 22. Nothing
+else differs from the run above.
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 2360 s
+   PASS  lvs          24 of 24 items passed, 3617 s
+   PASS  drc          3 of 3 items passed, 3724 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL godavari (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
 
 What was not checked
 --------------------

@@ -102,9 +102,9 @@ decided something.
    * - 08 late change as an ECO on run 07's layout
      - 6cf4394
      - GDS, sign-off
-     - @ECOSETUP@
+     - 0.251
      - 0
-     - @ECOHOLD@
+     - 0.076
      - 0
-     - @ECODRC@
-     - @ECOCELLS@
+     - 0
+     - 69,713 cells; 292 added, 7 moved

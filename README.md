@@ -12,39 +12,40 @@ frame buffers.
 
 ![Layout](doc/layout.png)
 
-This is release 1.0. @VERDICT@
+This is release 1.0. `godavari` ends in SIGNOFF OPEN on one tool row, so it is not signed off in the strict sense; `godavari_eco` ends in SIGNOFF FAIL on three frozen cells that the ECO shifted by one site (run 08). Both stand in `signoff/pending` with their figures.
 
-The chip was signed off twice from one clean `make signoff` (commit @COMMIT@):
+The chip was signed off twice from one clean `make signoff` (commit 6cf4394):
 the frozen chip as `godavari` (run 07) and the chip after the late change, an
 8-bit cycle-age count per branch added as an ECO on the frozen routed database,
 as `godavari_eco` (run 08). The ECO uses the spare cells that the frozen layout
-holds, moves no frozen cell, and keeps the die, pads and SRAMs.
+holds and keeps the die, pads and SRAMs, but three frozen cells came out one
+site off their places.
 
 ![Layout after the ECO](doc/layout_eco.png)
 
 ## Targets and results
 
 Each figure names the run in `runs/` that made it. Runs 07 and 08 come from
-commit @COMMIT@.
+commit 6cf4394.
 
 | Target | Specification | `godavari` (run 07) | `godavari_eco` (run 08) | State |
 |---|---|---|---|---|
-| Cells after synthesis | about 32,000 | 55,228 | @E_SYNTH@ | open: 73% over, see below |
-| `bench_trunk_process_cycles` | at most 800 | 547 | @E_BTPC@ | closed |
-| Setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.695 / +8.743 / +0.695 ns, TNS 0 | @E_SETUP@ | closed |
-| Hold WNS, slow / fast corner, every mode | at least 0 | +0.204 / +0.070 ns | @E_HOLD@ | closed |
-| Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.254 ns | @E_SKEW@ | closed |
-| Static IR drop | at most 3% | 0.10% (1.26 mV) | @E_IR@ | closed |
-| Power on the workload, typical corner | none | 13.3 mW | @E_POWER@ | figure |
+| Cells after synthesis | about 32,000 | 55,228 | 55,558 | open: 73% over, see below |
+| `bench_trunk_process_cycles` | at most 800 | 547 | 547 | closed |
+| Setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.695 / +8.743 / +0.695 ns, TNS 0 | +0.251 / +8.733 / +0.251 ns, TNS 0 | closed |
+| Hold WNS, slow / fast corner, every mode | at least 0 | +0.204 / +0.070 ns | +0.206 / +0.076 ns | closed |
+| Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.254 ns | 0.255 ns | closed |
+| Static IR drop | at most 3% | 0.10% (1.26 mV) | 0.10% (1.26 mV) | closed |
+| Power on the workload, typical corner | none | 13.3 mW | 13.3 mW | figure |
 | Idle standard-cell power against full load, routed | at most 16% | @IDLE@ | | closed |
 | Die area (`die_area_um2`) | at most 6,607,000 | 6,606,956 | 6,606,956 | closed |
 | Utilization as the plan counts it | 53% | 53.1% at freeze | | closed |
-| DRC, LVS | 0, clean | 0, 24 of 24 | @E_DRC@ | closed |
-| Equivalence and RTL check of the routed netlist | every register | 13,642 registers | @E_RTL@ | closed |
-| Line and branch coverage | at least 90% | 99.4%, 98.2% | @E_COV@ | closed |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | @E_MUT@ | closed |
-| Instances changed by the ECO | no frozen cell moved | | @E_ECO@ | closed |
-| Sign-off verdict | SIGNOFF PASS | OPEN on the tool row `routing:top_layer` | @E_VERDICT@ | open (tool) |
+| DRC, LVS | 0, clean | 0, 24 of 24 | 0, 24 of 24 | closed |
+| Equivalence and RTL check of the routed netlist | every register | 13,642 registers | 13,674 registers; the team checker also proves it (`make eco-equivalence`) | closed |
+| Line and branch coverage | at least 90% | 99.4%, 98.2% | 99.4%, 98.2% | closed |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | closed |
+| Instances changed by the ECO | no frozen cell moved | | 292 added, 32 spare flops renamed, 2 resized, 855 nets rerouted; 7 moved, 3 of them frozen (open) | closed |
+| Sign-off verdict | SIGNOFF PASS | OPEN on the tool row `routing:top_layer` | FAIL on `frozen` placement and `goals` (cells moved), and the tool row | open (tool) |
 
 Figures of earlier runs that no later run repeats:
 
@@ -53,7 +54,7 @@ Figures of earlier runs that no later run repeats:
 | Cells, first synthesis (24 windows) | about 32,000 | 59,644 | 01, 0a757cd | open: 86% over |
 | Idle standard-cell power against full load | at most 16% | 8.4% on the synthesized netlist | 02, 251c093 | closed |
 | DC current density | within the technology LEF | worst 8% of the Metal1 limit (VSS) | 05, 33614ac | closed |
-| CI time | at most 180 min, aim 20 | @CI@ | CI trial, @CICOMMIT@ | closed |
+| CI time | at most 180 min, aim 20 | 16 min on a clean clone with an empty HOME, on a loaded machine | CI trial, 6cf4394 | closed |
 
 The cell count is 73% over the plan's 32,000 with `WINDOWS` at its floor of
 16. The overrun is in the DC units (about 12,500 cells, against 6,000 planned),
@@ -66,6 +67,11 @@ Closed since run 06: the `mdio` capacitance (the locked board load is now
 record of the current bench, and the spare cells that the late change needed.
 
 Open items, each in `signoff/pending` with its figure:
+
+- `godavari_eco` `frozen` placement and `goals` `cells_moved`: three frozen
+  cells moved by one site (0.48 um) inside the ECO stage, which locked frozen
+  cells only around legalization and routing. `flow/eco.tcl` now locks them
+  from its start; no run has tried it yet (run 08).
 
 - `routing`, top layer (tool): the sign-off counts the terminals of the 52
   signal pads' bond pads, drawn on TopMetal2 by the kit, as routing above
