@@ -55,6 +55,7 @@ SIGNOFF_ECO_CONFIG := signoff/godavari_eco.toml
 signoff:
 	$(MAKE) synth
 	$(MAKE) place
+	$(MAKE) placed-def
 	$(MAKE) cts
 	$(MAKE) route
 	$(MAKE) finish

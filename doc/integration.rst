@@ -251,7 +251,7 @@ static drop limit, each of VDD and VSS   3%, 36 mV of 1.2 V             *Godavar
 static drop, worst rail                  1.26 mV, 0.10%                 run 07
 static drop on VDD                       1.19 mV                        run 05
 power on the workload, typical corner    13.3 mW                        run 07
-standard-cell power in idle              1.727 mW, 12.9% of full load   run 06
+standard-cell power in idle              13.1% of full load             run 07
 worst DC current density in the grid     8% of the Metal1 limit (VSS)   run 05
 =======================================  =============================  ================================
 

@@ -218,6 +218,17 @@ else differs from the run above.
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF FAIL godavari (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
 
+Project checks
+--------------
+
+``make signoff`` ended with 17 of 19 project checks passed. ``check-placed``
+and its bad-input case found no placed DEF, because the sign-off target never
+wrote it (CI writes it through ``placed-def``). After ``make flow-def`` on the
+same build both passed: setup WNS +0.178 ns and TNS 0 at placement with ideal
+clocks, and all four planted faults named. The ``signoff`` target now writes
+the placed DEF after placement. Idle standard-cell power on the routed layout
+is 13.1% of full load, against 16%.
+
 What was not checked
 --------------------
 

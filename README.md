@@ -37,7 +37,7 @@ commit 6cf4394.
 | Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.254 ns | 0.255 ns | closed |
 | Static IR drop | at most 3% | 0.10% (1.26 mV) | 0.10% (1.26 mV) | closed |
 | Power on the workload, typical corner | none | 13.3 mW | 13.3 mW | figure |
-| Idle standard-cell power against full load, routed | at most 16% | @IDLE@ | | closed |
+| Idle standard-cell power against full load, routed | at most 16% | 13.1% (`make idle-power-routed`, run 07) | | closed |
 | Die area (`die_area_um2`) | at most 6,607,000 | 6,606,956 | 6,606,956 | closed |
 | Utilization as the plan counts it | 53% | 53.1% at freeze | | closed |
 | DRC, LVS | 0, clean | 0, 24 of 24 | 0, 24 of 24 | closed |
@@ -54,7 +54,7 @@ Figures of earlier runs that no later run repeats:
 | Cells, first synthesis (24 windows) | about 32,000 | 59,644 | 01, 0a757cd | open: 86% over |
 | Idle standard-cell power against full load | at most 16% | 8.4% on the synthesized netlist | 02, 251c093 | closed |
 | DC current density | within the technology LEF | worst 8% of the Metal1 limit (VSS) | 05, 33614ac | closed |
-| CI time | at most 180 min, aim 20 | 16 min on a clean clone with an empty HOME, on a loaded machine | CI trial, 6cf4394 | closed |
+| CI time | at most 180 min, aim 20 | 14 min on a clean clone with an empty HOME | CI trial, 4f88f57 | closed |
 
 The cell count is 73% over the plan's 32,000 with `WINDOWS` at its floor of
 16. The overrun is in the DC units (about 12,500 cells, against 6,000 planned),
