@@ -73,6 +73,10 @@ Open items, each in `signoff/pending` with its figure:
   cells only around legalization and routing. `flow/eco.tcl` now locks them
   from its start; no run has tried it yet (run 08).
 
+- Project checks of run 07's `make signoff`: 17 of 19 passed. The placed-design
+  check and its bad input found no placed DEF, which the sign-off target did not
+  write; both passed once it was written on the same build, and the target now
+  writes it (run 07).
 - `routing`, top layer (tool): the sign-off counts the terminals of the 52
   signal pads' bond pads, drawn on TopMetal2 by the kit, as routing above
   TopMetal1. `make top-layer` stands in for it on the same DEF: it names the
