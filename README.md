@@ -14,7 +14,7 @@ frame buffers.
 
 This is release 1.0. `godavari` ends in SIGNOFF OPEN on one tool row, so it is not signed off in the strict sense; `godavari_eco` ends in SIGNOFF FAIL on three frozen cells that the ECO shifted by one site (run 08). Both stand in `signoff/pending` with their figures.
 
-The chip was signed off twice from one clean `make signoff` (commit 6cf4394):
+The chip went through the sign-off twice from one clean `make signoff` (commit 6cf4394):
 the frozen chip as `godavari` (run 07) and the chip after the late change, an
 8-bit cycle-age count per branch added as an ECO on the frozen routed database,
 as `godavari_eco` (run 08). The ECO uses the spare cells that the frozen layout
@@ -44,8 +44,8 @@ commit 6cf4394.
 | Equivalence and RTL check of the routed netlist | every register | 13,642 registers | 13,674 registers; the team checker also proves it (`make eco-equivalence`) | closed |
 | Line and branch coverage | at least 90% | 99.4%, 98.2% | 99.4%, 98.2% | closed |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | closed |
-| Instances changed by the ECO | no frozen cell moved | | 292 added, 32 spare flops renamed, 2 resized, 855 nets rerouted; 7 moved, 3 of them frozen (open) | closed |
-| Sign-off verdict | SIGNOFF PASS | OPEN on the tool row `routing:top_layer` | FAIL on `frozen` placement and `goals` (cells moved), and the tool row | open (tool) |
+| Instances changed by the ECO | no frozen cell moved | | 292 added, 32 spare flops renamed, 2 resized, 855 nets rerouted; 7 moved, 3 of them frozen | open |
+| Sign-off verdict | SIGNOFF PASS | OPEN on the tool row `routing:top_layer` | FAIL on `frozen` placement and `goals` (cells moved), and the tool row | open |
 
 Figures of earlier runs that no later run repeats:
 
