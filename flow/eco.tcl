@@ -9,7 +9,12 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $start_insts] instances in the frozen database"
 
+# Remove the fill cells
+source $::env(DESIGN_DIR)/global_route.tcl
+remove_fillers
+
 # Lock every frozen cell from the start
+# After the fill cells are gone, since a locked fill cell stays in the rows.
 # Run 08 found three frozen cells shifted by one site with the cells locked
 # only around legalization and routing, so they stay locked through repair too.
 set held {}
@@ -20,9 +25,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Report frozen cells that left their place
+# Every stage below prints how many frozen cells stand away from their start.
+set start_locs {}
+foreach inst $held {
+  dict set start_locs [$inst getName] [$inst getLocation]
+}
+proc ::eco_report_moved {stage} {
+  set block [ord::get_db_block]
+  set moved {}
+  dict for {name loc} $::eco_start_locs {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getLocation] ne $loc} {
+      lappend moved $name
+    }
+  }
+  puts "eco: [llength $moved] frozen cells moved after $stage [lrange $moved 0 9]"
+}
+set ::eco_start_locs $start_locs
+
 # Open an incremental global route before any edit
-source $::env(DESIGN_DIR)/global_route.tcl
-remove_fillers
 global_route -start_incremental
 
 # Apply the edits that the cone comparison wrote
@@ -49,6 +71,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 puts "eco: [llength $::eco_new_insts] new cells legalized, [llength $locked] cells held in place"
+::eco_report_moved "legalization of the new cells"
 
 # Repair the new logic alone
 # Frozen cells are dont_touch, so that repair sizes and buffers only the new
@@ -83,6 +106,7 @@ foreach inst $frozen_cells {
   $inst setDoNotTouch 0
 }
 check_placement -verbose
+::eco_report_moved "repair"
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -136,8 +160,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 # Route, then repair antennas on the new wires
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
 detailed_route {*}$route_args
+::eco_report_moved "detailed routing"
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
+  ::eco_report_moved "antenna repair round [expr {$round + 1}]"
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
@@ -145,6 +171,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 # Fill the rows again and join the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
+::eco_report_moved "fill"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
