@@ -13,36 +13,31 @@ puts "eco: [dict size $start_insts] instances in the frozen database"
 source $::env(DESIGN_DIR)/global_route.tcl
 remove_fillers
 
-# Lock every frozen cell from the start
+# Lock every cell of the frozen database
 # After the fill cells are gone, since a locked fill cell stays in the rows.
-# Run 08 found three frozen cells shifted by one site with the cells locked
-# only around legalization and routing, so they stay locked through repair too.
+# Spare cells are held too, by object, so that a spare flop renamed as a new
+# register or a spare gate taken by the edits keeps its site.
 set held {}
+set ::eco_start_locs {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
+    dict set ::eco_start_locs $inst [$inst getLocation]
   }
 }
+puts "eco: [llength $held] frozen cells locked"
 
 # Report frozen cells that left their place
-# Every stage below prints how many frozen cells stand away from their start.
-set start_locs {}
-foreach inst $held {
-  dict set start_locs [$inst getName] [$inst getLocation]
-}
 proc ::eco_report_moved {stage} {
-  set block [ord::get_db_block]
   set moved {}
-  dict for {name loc} $::eco_start_locs {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst getLocation] ne $loc} {
-      lappend moved $name
+  dict for {inst loc} $::eco_start_locs {
+    if {[$inst getLocation] ne $loc} {
+      lappend moved [$inst getName]
     }
   }
   puts "eco: [llength $moved] frozen cells moved after $stage [lrange $moved 0 9]"
 }
-set ::eco_start_locs $start_locs
 
 # Open an incremental global route before any edit
 global_route -start_incremental
@@ -51,35 +46,17 @@ global_route -start_incremental
 source $::env(ECO_EDITS)
 
 # Legalize the new cells alone
-# Every other cell is locked for the legalizer and released again after it, so
-# that no frozen cell moves.
-set new_names {}
-foreach inst $::eco_new_insts {
-  dict set new_names [$inst getName] 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $new_names [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
-puts "eco: [llength $::eco_new_insts] new cells legalized, [llength $locked] cells held in place"
+puts "eco: [llength $::eco_new_insts] new cells legalized"
 ::eco_report_moved "legalization of the new cells"
 
 # Repair the new logic alone
-# Frozen cells are dont_touch, so that repair sizes and buffers only the new
-# cells and the nets that they load, and locked again around legalization.
+# Every frozen cell is dont_touch, spares taken by the edits included, so that
+# repair sizes and buffers only the new cells and the nets that they load.
 set frozen_cells {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_insts [$inst getName]] && ![string match spare_* [$inst getName]]
-      && ![$inst isDoNotTouch]} {
+foreach inst $held {
+  if {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend frozen_cells $inst
   }
@@ -91,17 +68,7 @@ report_worst_slack -min
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 foreach inst $frozen_cells {
   $inst setDoNotTouch 0
 }
@@ -111,16 +78,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# Hold every frozen cell through routing
-# The router shifts cells beside a crowded pin unless they are locked.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 
 # Drop the wiring of every net whose pins changed
 # That is every net of the edits and every net on a cell that the edits or the
@@ -172,9 +129,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 ::eco_report_moved "fill"
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
