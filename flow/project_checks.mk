@@ -52,7 +52,7 @@ IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --netlist $(CHECKS_NE
 
 .PHONY: project-checks pad-list pad-list-check pad-list-check-bad idle-power-routed top-layer top-layer-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-bad \
   idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
-  swap-visibility swap-visibility-bad
+  swap-visibility swap-visibility-bad strict-antenna strict-antenna-bad
 
 # Placed design: constraints, macros and supplies
 check-placed:
@@ -137,6 +137,18 @@ top-layer-bad:
 	@mkdir -p $(CHECKS_OUT)/top_layer_bad
 	@echo "top-layer-bad: tests/cases/top_layer_bad.def, which must fail"
 	@$(call CHECKS_EXPECT_FAIL,python3 $(PROJECT_ROOT)/scripts/check_top_layer.py $(CHECKS_CASES)/top_layer_bad.def,$(CHECKS_OUT)/top_layer_bad/check.log,top-layer-bad,FAIL data_out has 1 wire segments)
+
+# Antenna rules with the kit's deck made strict, on the final GDS
+# About an hour on this die, so neither CI nor project-checks runs it.
+STRICT_ANTENNA_GDS ?= $(PROJECT_ROOT)/build/flow/results/final/godavari_chip.gds
+STRICT_ANTENNA_OUT ?= $(CHECKS_OUT)/strict_antenna
+strict-antenna:
+	@$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/strict_antenna.py --gds $(STRICT_ANTENNA_GDS) --top godavari_chip \
+	  --out $(STRICT_ANTENNA_OUT)
+
+# Expect a gate under a large Metal1 plate to fail
+strict-antenna-bad:
+	@$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/strict_antenna.py --bad --out $(CHECKS_OUT)/strict_antenna_bad
 
 # Pad list from the pad table
 # Without PAD_LIST_DEF the positions are worked out as the pad script places the
