@@ -144,23 +144,34 @@ The ECO's netlist is proved equal to the changed RTL by the sign-off's
 ``equiv`` check. ``make eco-equivalence`` runs the team's equivalence checker
 on the same netlist: it proved the release ECO equivalent in 29 s (exit 0), and on the first, faulty plan it named the same five read data inputs as differing (``tools/`` keeps the log lines). It ran after ``make signoff`` on the same build, with the fix of commit b88d3ed that creates its log folder.
 
-What is open
-------------
+Frozen cells after run 08
+-------------------------
 
 The ``frozen`` check found three frozen cells (``_043223_``, ``_043226_`` and
-``rebuffer21860``, near 700, 645 um) shifted by one site. They had the same
-place in the frozen database and differed in the ECO's patched database, so the
-shift happened inside the ECO stage, where frozen cells were locked only around
-legalization and routing. ``flow/eco.tcl`` now locks them from the start; no run
-has tried that yet. Both misses stand in the pending list.
+``rebuffer21860``, near 700, 645 um) shifted by one site, and the goal
+``cells_moved`` counted those three and four spare gates that the edits had
+taken. Run 08's ECO stage locked frozen cells by name and only around
+legalization and routing, so cells could shift in the repair steps between
+them, and a spare flop renamed as a new register fell out of the name list.
+
+``flow/eco.tcl`` now locks every cell of the frozen database by object once
+the fill cells are removed, and keeps every one of them dont_touch through
+repair, so that only new cells are placed, sized and buffered. Locked before
+the fill cells were removed, the fill cells stayed in the rows and the new
+cells found no site (DPL-0036), so the lock follows ``remove_fillers``. The
+stage prints the count of frozen cells off their place after each step, and a
+probe on run 07's layout read 0 after every step, passed ``frozen`` (5 of 5)
+and met ``cells_moved`` 0 with ``cells_resized`` 0. Run 09 gives the release
+figures.
 
 What was not checked
 --------------------
 
 * The 32 new registers are not on the scan chains, since the spare flops are
   plain flops. Scan covers the frozen logic as before.
-* The kit's extra DRC rules and the antenna values of pad inputs, as in run 07.
+* The kit's extra DRC rules and the antenna values of pad inputs, as in run 07
+  (run 09 has probes of both).
 * The bench's reference model fills arrays of queues inside a class, which
   Verilator 5.046 was seen to reduce to their last element in the event log;
-  that log now works on a copy, and the model's other arrays of queues of that
-  kind were not checked.
+  that log now works on a copy. Run 09 gives what this means for the frozen
+  bench and for the model's other arrays of queues.

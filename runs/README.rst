@@ -108,3 +108,21 @@ decided something.
      - 0
      - 0
      - 69,713 cells; 292 added, 7 moved
+   * - 09 release 1.0, ``godavari``, clean ``make signoff``
+     - f666c8f
+     - GDS, sign-off
+     - 0.695
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - 69,453 cells, die 6,606,956
+   * - 09 release 1.0, ``godavari_eco``, same run
+     - f666c8f
+     - GDS, sign-off
+     - 0.301
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - 69,723 cells; 302 added, 0 moved

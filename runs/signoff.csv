@@ -25,17 +25,17 @@ godavari_eco,bench_full_start_ns,181893
 godavari_eco,bench_idle_end_ns,1.51887e+06
 godavari_eco,bench_idle_start_ns,1.47887e+06
 godavari_eco,bench_trunk_process_cycles,547
-godavari_eco,cell_area_um2,1.386e+06
+godavari_eco,cell_area_um2,1.38607e+06
 godavari_eco,core_area_um2,3.4027e+06
 godavari_eco,die_area_um2,6.60696e+06
 godavari_eco,excepted_endpoints,22120
 godavari_eco,exceptions,18
-godavari_eco,hold_slack_ns,0.075642
+godavari_eco,hold_slack_ns,0.076694
 godavari_eco,max_delays_ns,28.5106
 godavari_eco,multicycles,118
 godavari_eco,period_ns,8.5106
-godavari_eco,power_mw,13.3052
-godavari_eco,setup_slack_ns,0.25117
+godavari_eco,power_mw,13.3046
+godavari_eco,setup_slack_ns,0.301148
 godavari_eco,synth_cells,55558
 godavari_eco,timed_endpoints,120890
-godavari_eco,wire_length_um,5.35146e+06
+godavari_eco,wire_length_um,5.35193e+06
