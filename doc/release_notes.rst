@@ -6,7 +6,8 @@ Release 1.0
 
 Release 1.0 is the first complete hand-off of Godavari-BRC to chip
 integration. It contains the frozen chip and the chip after the late change,
-both built and signed off from one clean ``make signoff`` of commit 6cf4394.
+both built and signed off from one clean ``make signoff`` of commit f666c8f
+(run 09).
 
 .. list-table::
    :header-rows: 1
@@ -16,11 +17,13 @@ both built and signed off from one clean ``make signoff`` of commit 6cf4394.
    * - Frozen chip (``godavari``)
      - RTL frozen at RTL freeze, 2,570.40 um square die, 72 pads, ten 512x32
        SRAMs, four scan chains and memory BIST, with 52 spare flops and 346
-       spare gates for the late change. Sign-off run 07: SIGNOFF OPEN on the tool row of the top-layer item.
+       spare gates for the late change. Sign-off: SIGNOFF OPEN on the tool
+       row of the top-layer item alone.
    * - Late change (``godavari_eco``)
      - An 8-bit cycle-age count per branch at ``CYCLE_AGE``, made as an ECO
-       on the frozen routed database with spare cells.
-       Sign-off run 08: SIGNOFF FAIL, since three frozen cells came out one site off their places, besides the same tool row.
+       on the frozen routed database with spare cells. No cell of the frozen
+       database moves. Sign-off: SIGNOFF OPEN on the same tool row
+       alone.
    * - Documents
      - *Godavari-BRC specification*, *interface*, *unit interfaces*,
        *floorplan*, *pad list*, *integration notes*, *protocol models* and
@@ -39,11 +42,11 @@ access and views, and the README gives the measured figures with their runs.
 Open in this release
 --------------------
 
-* The ECO shifted three frozen cells by one site. The ECO stage now locks
-  frozen cells from its start, which no run has tried yet.
 * The sign-off's top-layer item counts the bond pad terminals on TopMetal2 as
-  routing. The project's own check of the same DEF stands in for it.
-* The kit's extra DRC rules, the antenna values of the pad inputs and the
-  stricter antenna deck were not run.
+  routing, on both levels. The project's own check of the same DEF stands in
+  for it.
+* The kit's extra DRC rules, which the sign-off leaves out, found width and
+  space items on the project's own metal fill in a probe, and their front-end
+  part was not run to its end.
 * The registers of the late change are not on the scan chains.
 * The cell count is 73% over the plan's 32,000.

@@ -12,40 +12,45 @@ frame buffers.
 
 ![Layout](doc/layout.png)
 
-This is release 1.0. `godavari` ends in SIGNOFF OPEN on one tool row, so it is not signed off in the strict sense; `godavari_eco` ends in SIGNOFF FAIL on three frozen cells that the ECO shifted by one site (run 08). Both stand in `signoff/pending` with their figures.
+This is release 1.0. `godavari` and `godavari_eco` both end in SIGNOFF OPEN
+on the tool row `routing:top_layer` alone (run 09), so neither is signed off
+in the strict sense. The row stands in `signoff/pending` with its reason, and
+the project's own check stands in for it.
 
-The chip went through the sign-off twice from one clean `make signoff` (commit 6cf4394):
-the frozen chip as `godavari` (run 07) and the chip after the late change, an
-8-bit cycle-age count per branch added as an ECO on the frozen routed database,
-as `godavari_eco` (run 08). The ECO uses the spare cells that the frozen layout
-holds and keeps the die, pads and SRAMs, but three frozen cells came out one
-site off their places.
+The chip went through the sign-off twice from one clean `make signoff`
+(commit f666c8f, run 09): the frozen chip as `godavari`, and the chip after
+the late change, an 8-bit cycle-age count per branch added as an ECO on the
+frozen routed database, as `godavari_eco`. The ECO uses the spare cells that
+the frozen layout holds, keeps the die, pads and SRAMs, and moves no cell of
+the frozen database.
 
 ![Layout after the ECO](doc/layout_eco.png)
 
 ## Targets and results
 
-Each figure names the run in `runs/` that made it. Runs 07 and 08 come from
-commit 6cf4394.
+Each figure names the run in `runs/` that made it. Run 09 comes from commit
+f666c8f.
 
-| Target | Specification | `godavari` (run 07) | `godavari_eco` (run 08) | State |
+| Target | Specification | `godavari` (run 09) | `godavari_eco` (run 09) | State |
 |---|---|---|---|---|
 | Cells after synthesis | about 32,000 | 55,228 | 55,558 | open: 73% over, see below |
 | `bench_trunk_process_cycles` | at most 800 | 547 | 547 | closed |
-| Setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.695 / +8.743 / +0.695 ns, TNS 0 | +0.251 / +8.733 / +0.251 ns, TNS 0 | closed |
-| Hold WNS, slow / fast corner, every mode | at least 0 | +0.204 / +0.070 ns | +0.206 / +0.076 ns | closed |
+| Setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.695 / +8.743 / +0.695 ns, TNS 0 | +0.301 / +8.736 / +0.301 ns, TNS 0 | closed |
+| Hold WNS, slow / fast corner, every mode | at least 0 | +0.204 / +0.070 ns | +0.209 / +0.077 ns | closed |
 | Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.254 ns | 0.255 ns | closed |
 | Static IR drop | at most 3% | 0.10% (1.26 mV) | 0.10% (1.26 mV) | closed |
 | Power on the workload, typical corner | none | 13.3 mW | 13.3 mW | figure |
-| Idle standard-cell power against full load, routed | at most 16% | 13.1% (`make idle-power-routed`, run 07) | | closed |
+| Idle standard-cell power against full load, routed | at most 16% | 13.1% (`make idle-power-routed`, run 09) | | closed |
 | Die area (`die_area_um2`) | at most 6,607,000 | 6,606,956 | 6,606,956 | closed |
 | Utilization as the plan counts it | 53% | 53.1% at freeze | | closed |
 | DRC, LVS | 0, clean | 0, 24 of 24 | 0, 24 of 24 | closed |
+| DC current density in the grid | within the technology LEF | worst 8% of the Metal1 limit (VDD) | | closed |
+| Antennas, kit deck made strict, on the GDS | none | 0 items in 31 rules | 0 items in 31 rules | closed |
 | Equivalence and RTL check of the routed netlist | every register | 13,642 registers | 13,674 registers; the team checker also proves it (`make eco-equivalence`) | closed |
 | Line and branch coverage | at least 90% | 99.4%, 98.2% | 99.4%, 98.2% | closed |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | closed |
-| Instances changed by the ECO | no frozen cell moved | | 292 added, 32 spare flops renamed, 2 resized, 855 nets rerouted; 7 moved, 3 of them frozen | open |
-| Sign-off verdict | SIGNOFF PASS | OPEN on the tool row `routing:top_layer` | FAIL on `frozen` placement and `goals` (cells moved), and the tool row | open |
+| Instances changed by the ECO | no frozen cell moved | | 302 added, 32 spare flops renamed, 0 resized, 0 moved, 878 nets rerouted | closed |
+| Sign-off verdict | SIGNOFF PASS | OPEN on the tool row `routing:top_layer` | OPEN on the same tool row | open (tool) |
 
 Figures of earlier runs that no later run repeats:
 
@@ -53,8 +58,7 @@ Figures of earlier runs that no later run repeats:
 |---|---|---|---|---|
 | Cells, first synthesis (24 windows) | about 32,000 | 59,644 | 01, 0a757cd | open: 86% over |
 | Idle standard-cell power against full load | at most 16% | 8.4% on the synthesized netlist | 02, 251c093 | closed |
-| DC current density | within the technology LEF | worst 8% of the Metal1 limit (VSS) | 05, 33614ac | closed |
-| CI time | at most 180 min, aim 20 | 14 min on a clean clone with an empty HOME | CI trial, 4f88f57 | closed |
+| CI time | at most 180 min, aim 20 | CI_TIME | CI_RUN | closed |
 
 The cell count is 73% over the plan's 32,000 with `WINDOWS` at its floor of
 16. The overrun is in the DC units (about 12,500 cells, against 6,000 planned),
@@ -62,30 +66,26 @@ the FIFOs and MACs of the five ports (10,600 against 4,500), the register file
 (6,900) and the trunk engine (8,000). Nothing was padded or cut to meet the
 plan. Run 01 gives the breakdown.
 
-Closed since run 06: the `mdio` capacitance (the locked board load is now
-9.5 pF), the mutants (28 of 30 and 17 of 20 with directed bench checks), the
-record of the current bench, and the spare cells that the late change needed.
+Closed since run 08: the ECO's frozen placement and cells moved (the ECO
+stage now holds every frozen cell by object), the placed DEF that the
+project checks read, and the antenna rules on the pads' inputs (the kit's deck
+made strict, on both GDS files).
 
-Open items, each in `signoff/pending` with its figure:
+Open items:
 
-- `godavari_eco` `frozen` placement and `goals` `cells_moved`: three frozen
-  cells moved by one site (0.48 um) inside the ECO stage, which locked frozen
-  cells only around legalization and routing. `flow/eco.tcl` now locks them
-  from its start; no run has tried it yet (run 08).
+- `routing`, top layer (tool), in `signoff/pending` for both levels: the
+  sign-off counts the terminals of the 52 signal pads' bond pads, drawn on
+  TopMetal2 by the kit, as routing above TopMetal1. It was tried again with
+  signoff 1.6d, with the same result. `make top-layer` stands in for it on the
+  same DEF: it names the bond pad under each of the 52 ports and finds no
+  signal wire on TopMetal2. Run 07 gives the report lines.
+- The cell count, above.
+- The kit's extra DRC rules, which the sign-off leaves out since they alone
+  take over an hour on this die. A probe ran them once on the frozen GDS: they
+  found 1,693 width and space items on the project's own metal fill of Metal1
+  to Metal5, whose cause in the fill script is not settled, and the part with
+  the front-end rules did not end in the probe (run 09).
 
-- Project checks of run 07's `make signoff`: 17 of 19 passed. The placed-design
-  check and its bad input found no placed DEF, which the sign-off target did not
-  write; both passed once it was written on the same build, and the target now
-  writes it (run 07).
-- `routing`, top layer (tool): the sign-off counts the terminals of the 52
-  signal pads' bond pads, drawn on TopMetal2 by the kit, as routing above
-  TopMetal1. `make top-layer` stands in for it on the same DEF: it names the
-  bond pad under each of the 52 ports and finds no signal wire on TopMetal2.
-  Run 07 gives the report lines.
-
-Checks that were left out: the kit's extra DRC rules (`extra_rules = false`,
-since they alone take over an hour on this die), the antenna values of the pad
-and bond pad inputs, which their LEF files lack, and the stricter antenna deck.
 The 32 registers of the late change sit on spare flops outside the scan chains.
 Five mutants survive the bench, each with the reason in run 07: four are
 equivalent at the pins and one shows only with a core period over 20 ns.
@@ -128,6 +128,7 @@ Other targets:
 | `make eco-src`, `make eco-synth`, `make eco-layout` | the late change: the patched copy of the sources, its synthesis, and the ECO on the frozen routed database to GDS |
 | `make eco-equivalence` | the ECO layout's netlist against the changed RTL |
 | `make views` | hand-off views of both layouts: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC (never committed) |
+| `make strict-antenna` | the kit's antenna deck made strict, on the final GDS (about an hour, outside CI), with `make strict-antenna-bad` |
 | `make pad-list`, `make pad-list-check` | *Godavari-BRC pad list* from the pad table, and its check |
 | `make signoff` | the whole flow from a clean checkout to GDS, the sign-off of both levels with their records, and the project's own checks (outside CI) |
 
