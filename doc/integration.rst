@@ -305,9 +305,9 @@ Some checks were left out or cannot see part of the chip:
 
 * The sign-off leaves the kit's extra DRC rules out, since they alone take
   over an hour on this die. The rest of the deck found no violation (run 09).
-  A probe of the extra rules on the frozen GDS found 1,693 width and space
-  items on the metal fill of Metal1 to Metal5, and its front-end part did not
-  end (run 09). Treat the metal fill as open.
+  A probe of the extra rules on the frozen GDS passed the drawn layout and
+  found 1,693 width and space items on the metal fill of Metal1 to Metal5
+  (run 09). Treat the metal fill as open.
 * The LEF files of the pads and bond pads have no antenna values, so the
   router's and the sign-off's antenna checks cannot judge their inputs. The
   kit's antenna deck, made strict and run on the final GDS of both layouts

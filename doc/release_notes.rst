@@ -45,8 +45,8 @@ Open in this release
 * The sign-off's top-layer item counts the bond pad terminals on TopMetal2 as
   routing, on both levels. The project's own check of the same DEF stands in
   for it.
-* The kit's extra DRC rules, which the sign-off leaves out, found width and
-  space items on the project's own metal fill in a probe, and their front-end
-  part was not run to its end.
+* The kit's extra DRC rules, which the sign-off leaves out, found 1,693 width
+  and space items on the project's own metal fill in a probe. The drawn
+  layout passed them.
 * The registers of the late change are not on the scan chains.
 * The cell count is 73% over the plan's 32,000.

@@ -89,8 +89,13 @@ step, and it read 0 after legalization, repair, detailed routing and fill:
    eco: 0 frozen cells moved after detailed routing
    eco: 0 frozen cells moved after fill
 
-With the spare gates dont_touch, repair buffers the new logic instead of
-sizing the spares, which accounts for the ten further cells.
+With the spare gates dont_touch, repair can only buffer and size the new
+cells, and it added ten cells more than in run 08.
+
+``make eco-equivalence`` ran after ``make signoff`` on the same build. The
+team's equivalence checker proved the ECO layout's netlist, scan chains
+included, equal to the changed RTL (exit 0, 22 s). ``tools/`` keeps the log
+lines.
 
 Figures
 -------
@@ -168,9 +173,16 @@ Kit's extra DRC rules
 The sign-off leaves the kit's extra rules out (``extra_rules = false``), since
 they alone take over an hour on this die. A probe ran them once, with a copy
 of the configuration that differs only in ``extra_rules = true``
-(``--only drc``), on run 07's frozen GDS, whose DEF equals run 09's. Five of
-its six parts ended. Four found nothing. The part with the metal fill rules
-found 1,693 items, all on the project's own metal fill of Metal1 to Metal5:
+(``--only drc``), on run 07's frozen GDS, whose DEF equals run 09's. It took
+112 minutes. Every rule of the drawn layout passed, the front-end rules with
+their Activ and GatPoly fill among them, and the metal fill of Metal1 to
+Metal5 failed 1,693 times:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 12 items passed, 6728 s
+         fail rule/M2Fil.a1: 938 of 'Min. Metal2:filler width = 1.00' at (1481.04, 1284.99) in godavari_chip, (1291.49, 785.61) in godavari_chip, (1290.96, 433.23) in godavari_chip and 935 more
+         fail rule/M2Fil.b: 145 of 'Min. Metal2:filler space = 0.42' at (1291.25, 2147.88) in godavari_chip, (1941.12, 1989.54) in godavari_chip, (1626.24, 1748.25) in godavari_chip and 142 more
 
 =====================================  ==================
 Rule                                   Items
@@ -181,9 +193,8 @@ fill space at least 0.42 um            M2 145, M3 27, M4 16, M5 1
 
 The items are narrow necks of about 0.4 um in the fill pieces, which the fill
 script cuts from the open area and filters by sizing down and up by 0.5 um.
-Their cause in the script is not settled, and the fill is open. The part with
-the front-end rules (wells, Activ, GatPoly and their fill) had not ended after
-100 minutes, so those rules stay unchecked.
+Their cause in the script is not settled, and the metal fill is open. A fix
+changes the GDS of both levels and needs its own sign-off run.
 
 Bench model queues
 ------------------
