@@ -57,7 +57,7 @@ Figures of earlier runs that no later run repeats:
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Cells, first synthesis (24 windows) | about 32,000 | 59,644 | 01, 0a757cd | open: 86% over |
-| CI time | at most 180 min, aim 20 | CI_TIME | CI_RUN | closed |
+| CI time | at most 180 min, aim 20 | 13 min on a clean clone with an empty HOME | CI trial, 28ea617 | closed |
 
 The cell count is 73% over the plan's 32,000 with `WINDOWS` at its floor of
 16. The overrun is in the DC units (about 12,500 cells, against 6,000 planned),
