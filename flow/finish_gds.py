@@ -141,10 +141,35 @@ device_pattern = ([(1, 0.3, 0.8, 3.7, 4.2),
                    (5, 0.5, 0.62, 1.4, 4.38), (5, 2.2, 0.62, 3.1, 4.38), (5, 4.0, 0.0, 4.7, 5.0)], 5.0, 5.0, 0.8)
 
 
-def cut_pieces(area, width, gap):
-    """The open area cut by a grid of gaps into pieces at most width wide, with slivers and specks dropped."""
+GRID = 5  # drawing grid in database units (5 nm)
+
+
+def inscribed_boxes(piece):
+    """Rectangles inside a piece of open area: its convex parts, which are rectangles where
+    the piece is Manhattan, and else the widest rectangle in each horizontal trapezoid."""
+    for part in piece.decompose_convex(db.Polygon.PO_any):
+        if part.is_box():
+            yield part.bbox()
+            continue
+        for trapezoid in part.decompose_trapezoids(db.Polygon.TD_htrapezoids):
+            bottom, top = trapezoid.bbox().bottom, trapezoid.bbox().top
+            lower = [point.x for point in trapezoid.each_point_hull() if point.y == bottom]
+            upper = [point.x for point in trapezoid.each_point_hull() if point.y == top]
+            left, right = max(min(lower), min(upper)), min(max(lower), max(upper))
+            if right > left and top > bottom:
+                yield db.Box(left, bottom, right, top)
+
+
+def cut_pieces(area, width, space, half_space, min_width):
+    """The open area, already half a fill space closer to the drawn metal than the fill may come,
+    cut by a grid of gaps into pieces. Each piece is split into rectangles, and each rectangle is
+    shrunk by half a fill space on every side and snapped inwards to the drawing grid. Fill pieces
+    are thus rectangles, a full space apart and a full space off the drawn metal, with no neck or
+    notch, of width at least min_width and at most width, and on open ground space apart."""
     bounds = area.bbox()
-    pitch = um(width + gap)
+    shrink = um(half_space)
+    gap = space - 2 * half_space
+    pitch = um(width + space)
     left = bounds.left - bounds.left % pitch
     bottom = bounds.bottom - bounds.bottom % pitch
     cuts = db.Region()
@@ -152,26 +177,49 @@ def cut_pieces(area, width, gap):
         cuts.insert(db.Box(x - um(gap), bounds.bottom, x, bounds.top))
     for y in range(bottom, bounds.top + pitch, pitch):
         cuts.insert(db.Box(bounds.left, y - um(gap), bounds.right, y))
-    pieces = (area - cuts).sized(-um(0.5)).sized(um(0.5)) & area
-    return pieces.with_area(um(2.0) * um(2.0), None, False)
+    boxes = db.Region()
+    smallest = um(min_width)
+    for piece in (area - cuts).each_merged():
+        for box in inscribed_boxes(piece):
+            x0 = -((-(box.left + shrink)) // GRID) * GRID
+            y0 = -((-(box.bottom + shrink)) // GRID) * GRID
+            x1 = (box.right - shrink) // GRID * GRID
+            y1 = (box.top - shrink) // GRID * GRID
+            if x1 - x0 >= smallest and y1 - y0 >= smallest:
+                boxes.insert(db.Box(x0, y0, x1, y1))
+    return boxes
 
 
-# Metal fill is the open area itself, 0.42 um off the drawn metal and cut on a grid into pieces
-# no wider than the kit's 5 um. The narrow gaps between routes in the core are filled too, which
-# the local density of Metal2 and Metal3 needs there. Metal3 to Metal5 carry the grid and long
-# routes, so their pieces are smaller (at most 65% on open ground) to stay under the 60% global
-# limit; Metal1 and Metal2 take pieces of 4.8 um, 0.8 um apart.
-# Fill kinds: layer, area, keep-out, boxes from large to small (width, height, space), cut pieces
+# Metal fill is the open area itself, kept off the drawn metal and split into rectangles no wider
+# than the kit's 5 um (MFil.a2) and at least its 1 um (MFil.a1), each 0.42 um off the drawn metal
+# (MFil.c) and off every other fill piece (MFil.b), and 1 um off TRANS (MFil.d). The keep-out is
+# half a fill space short of the rule, and every rectangle is then shrunk by that half space, so that
+# two rectangles that touch before the shrink end a full space apart. The narrow gaps between routes
+# in the core are filled too, which the local density of Metal2 and Metal3 needs there. Metal3 to
+# Metal5 carry the grid and long routes, so their pieces are smaller (at most 65% on open ground) to
+# stay under the 60% global limit; Metal1 and Metal2 take pieces of 4.8 um, 0.8 um apart.
+METAL_FILL_SPACE = 0.42
+METAL_FILL_TRANS_SPACE = 1.0
+METAL_FILL_MIN_WIDTH = 1.0
+HALF_SPACE = METAL_FILL_SPACE / 2
+
+
+def metal_fill_keepout(number):
+    return metal_keepout(number, METAL_FILL_SPACE - HALF_SPACE, METAL_FILL_TRANS_SPACE - HALF_SPACE)
+
+
+# Fill kinds: layer, area, keep-out, boxes from large to small (width, height, space),
+# metal pieces (largest width, space on open ground)
 device_area = frame - corners - pads
 metal_area = frame - corners - macros_near
 top_metal_area = frame - corners - macros_far
 fills = [
     ("device", 1, device_area, device_keepout, [device_pattern], None),
-    ("metal1", 8, metal_area, metal_keepout(8, 0.42, 0.0), [], (4.8, 0.8)),
-    ("metal2", 10, metal_area, metal_keepout(10, 0.42, 0.0), [], (4.8, 0.8)),
-    ("metal3", 30, metal_area, metal_keepout(30, 0.42, 0.0), [], (4.2, 1.0)),
-    ("metal4", 50, metal_area, metal_keepout(50, 0.42, 0.0), [], (4.2, 1.0)),
-    ("metal5", 67, metal_area, metal_keepout(67, 0.42, 0.0), [], (4.2, 1.0)),
+    ("metal1", 8, metal_area, metal_fill_keepout(8), [], (4.8, 0.8)),
+    ("metal2", 10, metal_area, metal_fill_keepout(10), [], (4.8, 0.8)),
+    ("metal3", 30, metal_area, metal_fill_keepout(30), [], (4.2, 1.0)),
+    ("metal4", 50, metal_area, metal_fill_keepout(50), [], (4.2, 1.0)),
+    ("metal5", 67, metal_area, metal_fill_keepout(67), [], (4.2, 1.0)),
     ("topmetal1", 126, top_metal_area, metal_keepout(126, 3.0, 4.9), [box_pattern(126, 5.0, 10.0, 3.0)], None),
     ("topmetal2", 134, top_metal_area, metal_keepout(134, 3.0, 4.9), [box_pattern(134, 10.0, 5.0, 3.0)], None),
 ]
@@ -182,7 +230,8 @@ tiles = [db.Box(x, y, min(x + step, bounds.right), min(y + step, bounds.top))
 
 
 def fill(index):
-    """Fill one layer tile by tile into a layout of its own, each tile shrunk by half a space."""
+    """Fill one layer tile by tile into a layout of its own. Boxes of a pattern keep half their space
+    inside each tile; metal pieces are shrunk by half a space, which parts them at the tile lines too."""
     name, number, open_area, keepout, boxes, pieces = fills[index]
     target = db.Layout()
     target.dbu = layout.dbu
@@ -200,8 +249,8 @@ def fill(index):
             target_top.fill_region(inner, fill_cell, pitch_box, None, remaining, db.Vector(um(0.2), um(0.2)), None)
             area = remaining
         if pieces:
-            inner = area & db.Region(tile.enlarged(-um(pieces[1] / 2), -um(pieces[1] / 2)))
-            target_top.shapes(target.layer(number, 22)).insert(cut_pieces(inner, *pieces))
+            target_top.shapes(target.layer(number, 22)).insert(
+                cut_pieces(area, *pieces, HALF_SPACE, METAL_FILL_MIN_WIDTH))
     path = os.path.join(args.work, f"fill_{name}.gds")
     target.write(path)
     added = db.Region(target_top.begin_shapes_rec(target.layer(number, 22))).area() * layout.dbu ** 2
