@@ -52,7 +52,7 @@ IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --netlist $(CHECKS_NE
 
 .PHONY: project-checks pad-list pad-list-check pad-list-check-bad idle-power-routed top-layer top-layer-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-bad \
   idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
-  swap-visibility swap-visibility-bad strict-antenna strict-antenna-bad
+  swap-visibility swap-visibility-bad strict-antenna strict-antenna-bad fill-rules fill-rules-bad
 
 # Placed design: constraints, macros and supplies
 check-placed:
@@ -150,6 +150,19 @@ strict-antenna:
 strict-antenna-bad:
 	@$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/strict_antenna.py --bad --out $(CHECKS_OUT)/strict_antenna_bad
 
+# The kit's fill and density rules alone, on a final GDS: a quick loop while the fill
+# is built (about 35 minutes at 4 threads, most of it the density deck), not a sign-off,
+# which runs the kit's complete deck. Neither CI nor project-checks runs it.
+FILL_RULES_GDS ?= $(PROJECT_ROOT)/build/flow/results/final/godavari_chip.gds
+FILL_RULES_OUT ?= $(CHECKS_OUT)/fill_rules
+fill-rules:
+	@$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/fill_rules.py --gds $(FILL_RULES_GDS) --top godavari_chip \
+	  --out $(FILL_RULES_OUT) --threads 4
+
+# Expect Metal2 fill with a neck, a narrow space and a piece too near a line to fail
+fill-rules-bad:
+	@$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/fill_rules.py --bad --out $(CHECKS_OUT)/fill_rules_bad
+
 # Pad list from the pad table
 # Without PAD_LIST_DEF the positions are worked out as the pad script places the
 # pads. With a floorplan or later DEF they are read from that layout, where every
@@ -185,7 +198,7 @@ pad-list-check-bad:
 # Every project check and every bad input, with a closing count
 CHECKS_ALL ?= pad-list-check pad-list-check-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
   idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
-  swap-visibility swap-visibility-bad top-layer top-layer-bad
+  swap-visibility swap-visibility-bad top-layer top-layer-bad fill-rules-bad
 project-checks:
 	@passed=0; failed=0; \
 	for step in $(CHECKS_ALL); do \
