@@ -48,9 +48,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Full sign-off from a clean checkout, outside CI: the frozen layout to GDS and
-# its sign-off with its record, the late change as an ECO on that layout and its
-# sign-off, and the project's own checks
+# Full sign-off from a clean checkout, outside CI: the frozen layout to GDS; then,
+# side by side, its sign-off with its record, and the late change as an ECO on that
+# layout followed by its own sign-off; then the project's own checks. Each sign-off
+# writes its log beside its folder, and the two levels' runs do not depend on each other.
 SIGNOFF_ECO_CONFIG := signoff/godavari_eco.toml
 signoff:
 	$(MAKE) synth
@@ -61,11 +62,22 @@ signoff:
 	$(MAKE) finish
 	$(MAKE) layout-picture
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/godavari || status=1; \
-	$(MAKE) eco-layout eco-picture || status=1; \
-	signoff run $(SIGNOFF_ECO_CONFIG) --record --out $(SIGNOFF_OUT)/godavari_eco || status=1; \
+	$(MAKE) -k -j2 signoff-frozen signoff-eco || status=1; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status
+
+.PHONY: signoff-frozen signoff-eco
+SIGNOFF_RUN = mkdir -p $(SIGNOFF_OUT); echo "$(2): sign-off started at $$(date -u +%H:%M), log in $(SIGNOFF_OUT)/$(2).log"; \
+  signoff run $(1) --record --out $(SIGNOFF_OUT)/$(2) > $(SIGNOFF_OUT)/$(2).log 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_OUT)/$(2).log; \
+  echo "$(2): sign-off exit $$status at $$(date -u +%H:%M)"; exit $$status
+
+signoff-frozen:
+	@$(call SIGNOFF_RUN,$(SIGNOFF_CONFIG),godavari)
+
+signoff-eco:
+	$(MAKE) -j1 eco-layout eco-picture
+	@$(call SIGNOFF_RUN,$(SIGNOFF_ECO_CONFIG),godavari_eco)
 
 clean:
 	rm -rf build/*

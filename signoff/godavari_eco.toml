@@ -1,7 +1,9 @@
 include = "signoff/godavari.limits.toml"
 name = "godavari_eco"
 design = "build/eco/src/design.json"
-patience = 3
+# The kit's extra rules run on every sign-off: on this 6.6 mm2 die their longest part
+# takes close to two hours on one core, and both levels run side by side.
+patience = 5
 
 # The changed RTL's synthesis, and the frozen layout after the ECO
 [files]
@@ -92,10 +94,6 @@ driver = "sg13g2_buf_4"
 [[timing.macro_pin]]
 name = ["u_pad_trunk_txd_*/pad", "u_pad_trunk_tx_en/pad", "u_pad_branch*_txd_*/pad", "u_pad_branch*_tx_en/pad", "u_pad_sync_*/pad", "u_pad_led_link_*/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad", "u_pad_mdc/pad", "u_pad_mdio/pad"]
 reason = "the output pads' Liberty limit of about 2 pF lies below the 10 pF board load that the specification sets, while their delay tables reach 30 pF"
-
-# The die is over 6 mm2, where the extra rules alone take over an hour on one core.
-[decks]
-extra_rules = false
 
 # Scan lockup latches between tree branches of large skew
 [[allow]]
