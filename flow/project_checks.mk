@@ -159,7 +159,7 @@ fill-rules:
 	@$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/fill_rules.py --gds $(FILL_RULES_GDS) --top godavari_chip \
 	  --out $(FILL_RULES_OUT) --threads 4
 
-# Expect Metal2 fill with a neck, a narrow space and a piece too near a line to fail
+# Expect Metal2 fill with a neck, a narrow space, a piece near a line and one off the grid to fail
 fill-rules-bad:
 	@$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/fill_rules.py --bad --out $(CHECKS_OUT)/fill_rules_bad
 

@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Fill rules of the kit's decks on a finished GDS, in minutes
-
-A loop for judging the fill while it is built, not a sign-off. It runs, in place:
-- the kit's extra rules deck on a copy of the GDS that holds only the filler layers,
-  TRANS and PWell:block, which are all that its filler rules read, and judges those
-  rules (width, space, space to TRANS or PWell:block, and grid of each filler layer);
-- the main deck's filler tables on the whole GDS (space to the drawn layers,
-  largest width);
-- the kit's density deck on the whole GDS.
-Any item of those rules fails the check, as does a deck that does not finish or a
-report without the rules that it must hold.
-"""
+"""Fill rules of the kit's decks, in minutes"""
 
 import argparse
 import os
@@ -28,8 +17,8 @@ DECKS = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2/libs.tech
 # every metal, TRANS and PWell:block
 FILLED = (1, 5, 8, 10, 30, 50, 67, 126, 134)
 KEPT = {(number, 22) for number in FILLED} | {(26, 0), (46, 21)}
-FILLER_RULE = re.compile(r"^(AFil|GFil|M\dFil|TM\dFil)\.|^OffGrid\.\w+_filler$")
-TABLES = ("activfiller", "gatpolyfiller", "metalnfiller", "topmetal1filler", "topmetal2filler")
+FILLER_RULE = re.compile(r"^(AFil|GFil|M\dFil|TM\dFil)\.")
+TABLES = ("activfiller", "gatpolyfiller", "metalnfiller", "topmetal1filler", "topmetal2filler", "offgrid")
 
 
 def log(message):
@@ -114,7 +103,7 @@ def kit_runner(gds, top, out, name, options):
 
 
 def write_bad_gds(path):
-    """Metal2 fill with a neck, two pieces too close and one too near a drawn line."""
+    """Metal2 fill with a neck, two pieces too close, one too near a drawn line and one off the grid."""
     import klayout.db as db
 
     layout = db.Layout()
@@ -132,10 +121,17 @@ def write_bad_gds(path):
     top.shapes(fill).insert(db.DBox(15.3, 5.0, 18.3, 8.0))
     # A piece 0.2 um above the drawn line
     top.shapes(fill).insert(db.DBox(22.0, 0.7, 25.0, 3.7))
+    # A piece off the 5 nm grid
+    top.shapes(fill).insert(db.DBox(30.002, 5.0, 33.002, 8.0))
     layout.write(str(path))
     return "bad_fill"
 
 
+# A loop for judging the fill while it is built, not a sign-off. The kit's extra
+# rules deck runs on a copy that holds only what its filler rules read, which takes
+# minutes where the whole GDS takes two hours. The main deck's filler tables (space
+# to the drawn layers, largest width), its grid table and the density deck run on
+# the whole GDS.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds")
@@ -163,12 +159,21 @@ def main():
     tables = kit_runner(gds, top, out, "tables", [f"--table={table}" for table in TABLES] + [f"--mp={len(TABLES)}"])
     if not any(name.startswith("M2Fil.c") for name in tables):
         fail("the main deck's filler tables hold no M2Fil.c")
+    if "metal2_filler_Offgrid" not in tables:
+        fail("the main deck's grid table holds no metal2_filler_Offgrid")
     counts.update(tables)
     if not args.bad:
-        density = kit_runner(gds, top, out, "density", ["--density_only", f"--density_thr={args.threads}"])
-        if not any(name.startswith("M1.j") for name in density):
-            fail("the density run holds no M1.j")
-        counts.update(density)
+        counts.update(kit_runner(gds, top, out, "density", ["--density_only", f"--density_thr={args.threads}"]))
+        # Density rules write a category only when they are broken, so look for them in the deck's log
+        logs = list((out / "density").glob("*_density.log"))
+        text = logs[0].read_text(errors="replace") if logs else ""
+        for rule in ("M1.j", "M2Fil.h", "M5Fil.k", "AFil.g"):
+            if f"Executing rule {rule}\n" not in text:
+                fail(f"the density deck's log does not show rule {rule}")
+        if "Density Report" not in text:
+            fail("the density deck's log has no density report")
+        for line in re.findall(r"^.* : (\w+ +Density % = .*)$", text, flags=re.M):
+            log(line)
 
     for name, count in sorted(counts.items()):
         if count:
@@ -176,10 +181,10 @@ def main():
     total = sum(counts.values())
     log(f"{total} items in {len(counts)} rules")
     if args.bad:
-        missed = [rule for rule in ("M2Fil.a1", "M2Fil.b", "M2Fil.c") if not counts.get(rule)]
+        missed = [rule for rule in ("M2Fil.a1", "M2Fil.b", "M2Fil.c", "metal2_filler_Offgrid") if not counts.get(rule)]
         if missed:
             fail(f"the check passed a bad fill at {', '.join(missed)}")
-        log("PASS, the bad input was caught at M2Fil.a1, M2Fil.b and M2Fil.c")
+        log("PASS, the bad input was caught at M2Fil.a1, M2Fil.b, M2Fil.c and metal2_filler_Offgrid")
         return
     if total:
         fail(f"{total} items")
