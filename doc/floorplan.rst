@@ -172,6 +172,61 @@ them to the TopMetal1 straps above. The VDD! pins reach only 38.8 um in from
 the periphery edge, and the 20 um pitch puts a strap of each net across them
 in either orientation. No signal is routed on TopMetal2.
 
+Seal ring and fill
+------------------
+
+The GDS that the flow streams gets the kit's seal ring around the die and fill
+on every layer that has a density rule, added by ``flow/finish_gds.py`` to the
+top cell of the GDS alone. The database and the DEF hold no fill, so fill never
+changes timing, the DEF or an ECO's frozen start. Fill stays out of the SRAMs,
+the bond pads and the corner pads, and 10 um off the seal ring's cut corners.
+
+=================  ==========================================  ==============
+Layer              Fill                                        Rules
+=================  ==========================================  ==============
+Activ, GatPoly     a 3.4 um Activ square crossed by two        AFil, GFil
+                   GatPoly bars, and a third bar beside it,
+                   on a 5 um pitch, outside the I/O cells
+Metal1, Metal2     rectangles 1 to 4.8 um wide, 0.8 um apart   MFil.a1, a2,
+                   on open ground                              b, c, d
+Metal3 to Metal5   rectangles 1 to 4.2 um wide, 1.0 um apart   MFil.a1, a2,
+                   on open ground                              b, c, d
+TopMetal1          5 x 10 um boxes, 3 um apart                 TM1Fil
+TopMetal2          10 x 5 um boxes, 3 um apart                 TM2Fil
+=================  ==========================================  ==============
+
+Metal1 to Metal5 fill is taken from the open area itself, so that the narrow
+gaps between routes in the core are filled as well, which the local density of
+Metal2 and Metal3 needs there. The open area is kept 0.21 um off the drawn metal
+and cut on a grid. Each piece is then split into rectangles (its convex parts,
+or the widest rectangle in each horizontal trapezoid where a cut corner of
+sized metal makes it non-Manhattan), and each rectangle is shrunk by 0.21 um on
+every side and snapped inwards to the 5 nm grid. Every piece is therefore a
+rectangle at least 1 um wide, 0.42 um off the drawn metal and off every other
+piece, and two rectangles that touched before the shrink end a full space apart.
+Metal3 to Metal5 carry the grid and the long routes, so their pieces are
+smaller (at most 65% of open ground) to keep the global density under 60%.
+
+Release 1.0 opened the pieces by sizing in place of the split, which left necks
+of about 0.4 um and notches inside a piece: 1,693 fill width and space items
+of the kit's extra rules on Metal1 to Metal5 (run 09). The split removes them
+all (run 10).
+
+The kit also ships its own fill scripts for KLayout, which can run in place in
+batch mode. Its Metal filler places squares of 3.5 um and of 1 um on a fixed
+pitch, 1.5 um apart on Metal1 and Metal2 and 2 um apart above, so it covers at
+most about half of open ground and little of the gaps between routes. The
+project's own fill is used because it reaches the local density in the routed
+core with the same rules, and runs in about 16 minutes a level. The kit's
+scripts were read, not run on this die.
+
+To judge a fill change in minutes rather than with the two hours of the full
+deck, run ``make fill-rules`` on a final GDS (``FILL_RULES_GDS``). It runs the
+kit's extra rules deck on a copy that holds only the filler layers, TRANS and
+PWell:block, the main deck's filler tables and the kit's density deck, in
+place, and fails on any item. It is a loop for building the fill, not a
+sign-off, which runs the kit's complete deck on both levels.
+
 Scan
 ----
 

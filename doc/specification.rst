@@ -354,25 +354,39 @@ Size
 
    * - Part
      - Cells (plan)
+     - Cells (measured)
    * - window table, 24 windows of about 330
      - 8,000
+     - 12,764 at 24 windows, about 8,500 at 16
    * - four DC units
      - 6,000
+     - 12,460
    * - five ports with FIFOs and MACs
      - 4,500
+     - about 10,600
    * - four branch engines
      - 4,000
+     - 5,392
    * - trunk engine and buffer control
      - 4,000
+     - 7,961
    * - bank ports, swap control, register file
      - 3,000
+     - about 8,200
    * - BIST and memory clear, MDIO, test logic, clock gates
      - 2,500
+     - about 900
    * - total
-     - 32,000
+     - 32,000, corrected to about 55,000
+     - 55,333 at the first synthesis with 16 windows; 55,228 at release 1.0
 
-The first synthesis counts the cells, and ``WINDOWS`` is then set within 16 to
-32 to come nearest 32,000. The measured counts are recorded in the run table.
+The measured counts of the parts are each unit synthesized alone (run record
+*Run 01: first synthesis and the window count*, "Where the cells go"); the totals are the whole chip synthesized flat. The first
+synthesis counted the cells, and ``WINDOWS`` was then set within 16 to 32 to
+come nearest 32,000: each window costs about 530 cells, not 330, so the nearest
+is the floor of 16. The planned size was then corrected to about 55,000; nothing
+was padded or cut to move the count. The measured counts are also recorded in
+the run table.
 
 Late change
 -----------
