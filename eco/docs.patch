@@ -32,10 +32,10 @@ index 046c9f4..10ad0e9 100644
  Distributed-clock registers
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 diff --git a/doc/specification.rst b/doc/specification.rst
-index c59a41f..858d7e0 100644
+index 0c6ff8c..8021942 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -377,11 +377,64 @@ The first synthesis counts the cells, and ``WINDOWS`` is then set within 16 to
+@@ -391,11 +391,64 @@ the run table.
  Late change
  -----------
  
@@ -105,7 +105,7 @@ index c59a41f..858d7e0 100644
  
  Status
  ------
-@@ -389,7 +442,8 @@ Status
+@@ -403,7 +456,8 @@ Status
  The RTL is frozen. The last change before the freeze placed received bytes
  into the frame buffer word by a case on the byte lane, which the sign-off's
  mutant check needed (run 05). From the freeze on, an RTL change needs a reason

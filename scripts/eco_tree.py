@@ -33,7 +33,7 @@ for patch in args.patches:
     result = subprocess.run(["patch", "-p1", "--forward", "--batch", "-d", str(out), "-i", str(Path(patch).resolve())],
                             capture_output=True, text=True)
     print(result.stdout, end="")
-    if result.returncode != 0 or "offset" in result.stdout.lower() and "fuzz" in result.stdout.lower():
+    if result.returncode != 0 or "offset" in result.stdout.lower() or "fuzz" in result.stdout.lower():
         sys.exit(f"eco_tree: {patch} does not apply cleanly\n{result.stderr}")
     print(f"eco_tree: applied {patch}")
 
