@@ -112,3 +112,8 @@ fix, and the test or run that covers it. Bench runs are named by their
      - moderate
      - SYNC times, cycle events and timestamps are in offset-corrected system time, and an offset jump past SYNC times gives one pulse for each.
      - bench ``clocks`` (two branches with different offsets pulse together)
+   * - DR-18
+     - A fill rule of 0.42 um space for every metal would break the kit's extra rules on TopMetal1 and TopMetal2, whose fill must be 5 um wide and 3 um apart, on both levels.
+     - moderate
+     - Metal1 to Metal5 fill is 1 to 5 um wide and 0.42 um apart, and TopMetal fill 5 to 10 um wide and 3 um from other fill and from drawn TopMetal.
+     - sign-off of both levels with the kit's extra rules on (run 10); ``make fill-rules`` on both GDS files
