@@ -52,7 +52,10 @@ ci:
 # side by side, its sign-off with its record, and the late change as an ECO on that
 # layout followed by its own sign-off; then the project's own checks. Each sign-off
 # writes its log beside its folder, and the two levels' runs do not depend on each other.
+# Two levels side by side peaked at about 42 GB (run 10), so they run one after the
+# other where less memory is available when the sign-off starts.
 SIGNOFF_ECO_CONFIG := signoff/godavari_eco.toml
+SIGNOFF_SIDE_BY_SIDE_GB ?= 44
 signoff:
 	$(MAKE) synth
 	$(MAKE) place
@@ -61,8 +64,10 @@ signoff:
 	$(MAKE) route
 	$(MAKE) finish
 	$(MAKE) layout-picture
-	status=0; \
-	$(MAKE) -k -j2 signoff-frozen signoff-eco || status=1; \
+	status=0; available=$$(awk '/MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
+	if [ $$available -ge $(SIGNOFF_SIDE_BY_SIDE_GB) ]; then jobs=2; else jobs=1; fi; \
+	echo "signoff: $$available GB of memory available, $$jobs level(s) at a time"; \
+	$(MAKE) -k -j$$jobs signoff-frozen signoff-eco || status=1; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status
 
