@@ -291,23 +291,18 @@ smallest.
 What was not checked
 --------------------
 
-The chip is not signed off. Run 06, the last full sign-off, ended open on the
-following items:
+The chip is not signed off in the strict sense. Run 10, the release 1.0.1
+sign-off of both levels, ended open on one item alone: the routing check
+counts the bond pad openings on TopMetal2 as routing. ``make top-layer``
+shows that no signal wire is on TopMetal2.
 
-* The mutant check caught 24 of 30 random mutants against the 26 required.
-  It judges the testbench, not the chip.
-* The RTL check paired 46 registers wrongly because of its own naming, and it
-  passed alone on the same layout after commit 522f0ef.
-* The routing check counts the bond pad openings on TopMetal2 as routing.
-  ``make top-layer`` shows that no signal wire is on TopMetal2.
+The DRC of both levels ran the kit's complete deck: the main rules, the extra
+rules, the fill rules and the density rules (863 KLayout rules on each GDS,
+run 10). It found nothing outside the kit's own cells. Inside them, the 907
+markers where a bond pad meets its I/O cell are the kit's and are not counted.
 
 Some checks were left out or cannot see part of the chip:
 
-* The sign-off leaves the kit's extra DRC rules out, since they alone take
-  over an hour on this die. The rest of the deck found no violation (run 09).
-  A probe of the extra rules on the frozen GDS passed the drawn layout and
-  found 1,693 width and space items on the metal fill of Metal1 to Metal5
-  (run 09). Treat the metal fill as open.
 * The LEF files of the pads and bond pads have no antenna values, so the
   router's and the sign-off's antenna checks cannot judge their inputs. The
   kit's antenna deck, made strict and run on the final GDS of both layouts

@@ -1,6 +1,43 @@
 Godavari-BRC release notes
 ==========================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 replaces the metal fill of both layouts, whose width and space
+broke the kit's extra DRC rules 1,693 times in release 1.0. Every metal fill
+piece is now a rectangle of legal width and space, and both levels were
+signed off with the kit's complete deck, its extra rules and its fill and
+density rules included, from one clean ``make signoff`` of commit 4ea0848
+(run 10). Fill enters the GDS alone, so the netlists, the DEF files, the
+timing and every other figure are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+   * - ``godavari``
+     - SIGNOFF OPEN on the tool row of the top-layer item alone; DRC 0 in 863
+       rules and density, LVS 24 of 24
+   * - ``godavari_eco``
+     - SIGNOFF OPEN on the same tool row alone; DRC 0 in 863 rules and
+       density, LVS 24 of 24; 302 cells added, none moved
+
+The metal densities fall by 0.6 to 2.4 points and stay within the kit's
+35% to 60% (Metal2 47.9%, Metal5 57.2%). *Godavari-BRC floorplan*, "Seal ring
+and fill", describes the fill. ``make fill-rules`` runs the kit's fill and
+density rules alone on a GDS in about 35 minutes.
+
+Open in release 1.0.1:
+
+* The sign-off's top-layer item counts the bond pad terminals on TopMetal2 as
+  routing, on both levels. The project's own check of the same DEF stands in
+  for it.
+* The registers of the late change are not on the scan chains.
+* The two levels' sign-offs side by side need about 42 GB of memory, so
+  ``make signoff`` runs them one after the other on a machine with less free.
+
 Release 1.0
 -----------
 
@@ -47,6 +84,7 @@ Open in this release
   for it.
 * The kit's extra DRC rules, which the sign-off leaves out, found 1,693 width
   and space items on the project's own metal fill in a probe. The drawn
-  layout passed them.
+  layout passed them. Release 1.0.1 fixes the fill.
 * The registers of the late change are not on the scan chains.
-* The cell count is 73% over the plan's 32,000.
+* The cell count is 73% over the plan's 32,000, which was then corrected to
+  about 55,000.

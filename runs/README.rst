@@ -126,3 +126,21 @@ decided something.
      - 0
      - 0
      - 69,723 cells; 302 added, 0 moved
+   * - 10 release 1.0.1, ``godavari``, clean ``make signoff``, kit's extra rules on
+     - 4ea0848
+     - GDS, sign-off
+     - 0.695
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - 69,453 cells, die 6,606,956
+   * - 10 release 1.0.1, ``godavari_eco``, same run
+     - 4ea0848
+     - GDS, sign-off
+     - 0.301
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - 69,723 cells; 302 added, 0 moved

@@ -161,6 +161,14 @@ def main():
         fail("the main deck's filler tables hold no M2Fil.c")
     if "metal2_filler_Offgrid" not in tables:
         fail("the main deck's grid table holds no metal2_filler_Offgrid")
+    # The grid table reads every layer, the kit's SRAM and pad cells too (their Metal1
+    # pins lie off the grid), so only its filler rules are judged here
+    for name in sorted(tables):
+        if name.endswith("_Offgrid") and "_filler_" not in name:
+            if tables[name]:
+                log(f"{name}: {tables.pop(name)}, not a fill rule, left to the sign-off")
+            else:
+                tables.pop(name)
     counts.update(tables)
     if not args.bad:
         counts.update(kit_runner(gds, top, out, "density", ["--density_only", f"--density_thr={args.threads}"]))

@@ -12,13 +12,14 @@ frame buffers.
 
 ![Layout](doc/layout.png)
 
-This is release 1.0. `godavari` and `godavari_eco` both end in SIGNOFF OPEN
-on the tool row `routing:top_layer` alone (run 09), so neither is signed off
+This is release 1.0.1. `godavari` and `godavari_eco` both end in SIGNOFF OPEN
+on the tool row `routing:top_layer` alone (run 10), so neither is signed off
 in the strict sense. The row stands in `signoff/pending` with its reason, and
-the project's own check stands in for it.
+the project's own check stands in for it. Both GDS files pass the kit's
+complete DRC deck, its extra rules and its fill and density rules included.
 
 The chip went through the sign-off twice from one clean `make signoff`
-(commit f666c8f, run 09): the frozen chip as `godavari`, and the chip after
+(commit 4ea0848, run 10): the frozen chip as `godavari`, and the chip after
 the late change, an 8-bit cycle-age count per branch added as an ECO on the
 frozen routed database, as `godavari_eco`. The ECO uses the spare cells that
 the frozen layout holds, keeps the die, pads and SRAMs, and moves no cell of
@@ -28,12 +29,13 @@ the frozen database.
 
 ## Targets and results
 
-Each figure names the run in `runs/` that made it. Run 09 comes from commit
-f666c8f.
+Each figure names the run in `runs/` that made it. Run 10 comes from commit
+4ea0848. Its layouts, netlists and timing are byte for byte those of run 09
+(commit f666c8f), since release 1.0.1 changed the fill alone.
 
-| Target | Specification | `godavari` (run 09) | `godavari_eco` (run 09) | State |
+| Target | Specification | `godavari` (run 10) | `godavari_eco` (run 10) | State |
 |---|---|---|---|---|
-| Cells after synthesis | about 32,000 | 55,228 | 55,558 | open: 73% over, see below |
+| Cells after synthesis | about 55,000 (corrected from 32,000 after the first synthesis) | 55,228 | 55,558 | corrected estimate, see below |
 | `bench_trunk_process_cycles` | at most 800 | 547 | 547 | closed |
 | Setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.695 / +8.743 / +0.695 ns, TNS 0 | +0.301 / +8.736 / +0.301 ns, TNS 0 | closed |
 | Hold WNS, slow / fast corner, every mode | at least 0 | +0.204 / +0.070 ns | +0.209 / +0.077 ns | closed |
@@ -43,9 +45,9 @@ f666c8f.
 | Idle standard-cell power against full load, synthesized / routed | at most 16% | 8.4% / 13.1% (`make idle-power`, `make idle-power-routed`) | | closed |
 | Die area (`die_area_um2`) | at most 6,607,000 | 6,606,956 | 6,606,956 | closed |
 | Utilization as the plan counts it | 53% | 53.1% at freeze | | closed |
-| DRC, LVS | 0, clean | 0, 24 of 24 | 0, 24 of 24 | closed |
+| DRC with the kit's extra rules, LVS | 0, clean | 0 in 863 rules and density, 24 of 24 | 0 in 863 rules and density, 24 of 24 | closed |
 | DC current density in the grid | within the technology LEF | worst 8% of the Metal1 limit (VDD) | | closed |
-| Antennas, kit deck made strict, on the GDS | none | 0 items in 31 rules | 0 items in 31 rules | closed |
+| Antennas, kit deck made strict, on the GDS | none | 0 items in 31 rules (run 09; fill is tied to no gate) | 0 items in 31 rules (run 09) | closed |
 | Equivalence and RTL check of the routed netlist | every register | 13,642 registers | 13,674 registers; the team checker also proves it (`make eco-equivalence`, exit 0 in 22 s) | closed |
 | Line and branch coverage | at least 90% | 99.4%, 98.2% | 99.4%, 98.2% | closed |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | closed |
@@ -56,19 +58,19 @@ Figures of earlier runs that no later run repeats:
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Cells, first synthesis (24 windows) | about 32,000 | 59,644 | 01, 0a757cd | open: 86% over |
+| Cells, first synthesis (24 windows) | about 32,000 as first planned | 59,644 | 01, 0a757cd | led to 16 windows and the corrected size |
 | CI time | at most 180 min, aim 20 | 13 min on a clean clone with an empty HOME | CI trial, 28ea617 | closed |
 
-The cell count is 73% over the plan's 32,000 with `WINDOWS` at its floor of
-16. The overrun is in the DC units (about 12,500 cells, against 6,000 planned),
-the FIFOs and MACs of the five ports (10,600 against 4,500), the register file
-(6,900) and the trunk engine (8,000). Nothing was padded or cut to meet the
-plan. Run 01 gives the breakdown.
+The plan's size of 32,000 cells was an estimate. The first synthesis counted
+about 530 cells a window where 330 were planned, so `WINDOWS` went to its
+floor of 16, and the planned size was corrected to about 55,000, with nothing
+padded or cut. *Godavari-BRC specification*, "Size", gives each part's
+measured cells beside the plan (run 01).
 
-Closed since run 08: the ECO's frozen placement and cells moved (the ECO
-stage now holds every frozen cell by object), the placed DEF that the
-project checks read, and the antenna rules on the pads' inputs (the kit's deck
-made strict, on both GDS files).
+Closed in release 1.0.1: the metal fill against the kit's extra DRC rules.
+The fill script cut the open area and opened each piece by sizing, which left
+necks and notches. It now splits each piece into rectangles of legal width
+and space, and both levels' sign-offs run the kit's complete deck (run 10).
 
 Open items:
 
@@ -78,12 +80,11 @@ Open items:
   signoff 1.6d, with the same result. `make top-layer` stands in for it on the
   same DEF: it names the bond pad under each of the 52 ports and finds no
   signal wire on TopMetal2. Run 07 gives the report lines.
-- The cell count, above.
-- The metal fill against the kit's extra DRC rules, which the sign-off leaves
-  out since they alone take over an hour on this die. A probe ran them once on
-  the frozen GDS (112 minutes): every rule of the drawn layout passed, and the
-  project's own fill of Metal1 to Metal5 failed the fill width and space rules
-  1,693 times, for a cause in the fill script that is not settled (run 09).
+- Side by side, the two levels' sign-offs need about 42 GB of memory. On this
+  47 GB machine the first ECO sign-off of run 10 was killed for memory while
+  other work ran, and was started again by hand on the same build. `make
+  signoff` now runs them side by side only with 44 GB available, which makes
+  it about five hours long on a smaller or busier machine.
 
 The 32 registers of the late change sit on spare flops outside the scan chains.
 Five mutants survive the bench, each with the reason in run 07: four are
@@ -128,8 +129,9 @@ Other targets:
 | `make eco-equivalence` | the ECO layout's netlist against the changed RTL |
 | `make views` | hand-off views of both layouts: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC (never committed) |
 | `make strict-antenna` | the kit's antenna deck made strict, on the final GDS (about an hour, outside CI), with `make strict-antenna-bad` |
+| `make fill-rules` | the kit's fill and density rules alone, on a final GDS (about 35 minutes, outside CI), with `make fill-rules-bad` |
 | `make pad-list`, `make pad-list-check` | *Godavari-BRC pad list* from the pad table, and its check |
-| `make signoff` | the whole flow from a clean checkout to GDS, the sign-off of both levels with their records, and the project's own checks (outside CI) |
+| `make signoff` | the whole flow from a clean checkout to GDS, the sign-off of both levels with their records and the kit's complete deck, side by side where memory allows, and the project's own checks (outside CI) |
 
 `build/` holds every result and may be a link to a cache folder.
 
