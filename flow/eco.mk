@@ -22,6 +22,17 @@ eco-src:
 	  echo "eco-src: $(ECO_SRC) is up to date"; exit 0; fi; \
 	python3 scripts/eco_tree.py --out $(ECO_SRC) $(ECO_PATCHES) && echo $$stamp > $(ECO_SRC)/.stamp
 
+# Release 1.1: the late change's sources with the swap hold's patches on top
+ECO2_SRC := build/eco2/src
+ECO2_PATCHES := $(sort $(wildcard eco2/*.patch))
+.PHONY: eco2-src
+eco2-src:
+	@mkdir -p $(dir $(ECO2_SRC))
+	@stamp=$$(cat $(ECO_PATCHES) $(ECO2_PATCHES) $(ECO_SOURCES) scripts/eco_tree.py | sha256sum | cut -c1-16); \
+	if [ -f $(ECO2_SRC)/.stamp ] && [ "$$(cat $(ECO2_SRC)/.stamp)" = "$$stamp" ]; then \
+	  echo "eco2-src: $(ECO2_SRC) is up to date"; exit 0; fi; \
+	python3 scripts/eco_tree.py --out $(ECO2_SRC) $(ECO_PATCHES) $(ECO2_PATCHES) && echo $$stamp > $(ECO2_SRC)/.stamp
+
 # Compare the frozen layout with the changed synthesis and write the database edits
 eco-plan: eco-synth
 	python3 scripts/eco_cones.py --liberty $(ECO_LIBERTY) \
