@@ -13,6 +13,7 @@ include flow/checks.mk
 include flow/project_checks.mk
 include flow/eco.mk
 include tools/eco.mk
+include tools/eco2.mk
 include flow/views.mk
 
 .PHONY: ci function units early placed-def model signoff clean
