@@ -52,7 +52,7 @@ IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --netlist $(CHECKS_NE
 
 .PHONY: project-checks pad-list pad-list-check pad-list-check-bad idle-power-routed top-layer top-layer-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-bad \
   idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
-  swap-visibility swap-visibility-bad strict-antenna strict-antenna-bad fill-rules fill-rules-bad
+  swap-visibility swap-visibility-bad strict-antenna strict-antenna-bad fill-rules fill-rules-bad base-layers base-layers-bad
 
 # Placed design: constraints, macros and supplies
 check-placed:
@@ -162,6 +162,18 @@ fill-rules:
 # Expect Metal2 fill with a neck, a narrow space, a piece near a line and one off the grid to fail
 fill-rules-bad:
 	@$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/fill_rules.py --bad --out $(CHECKS_OUT)/fill_rules_bad
+
+# Base layers of the late change's GDS against the swap hold's metal-only ECO
+BASE_LAYERS_BEFORE ?= $(PROJECT_ROOT)/build/flow/results/final_eco/godavari_chip.gds
+BASE_LAYERS_AFTER ?= $(PROJECT_ROOT)/build/flow/results/final_eco2/godavari_chip.gds
+base-layers:
+	@$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/compare_base_layers.py $(BASE_LAYERS_BEFORE) $(BASE_LAYERS_AFTER) --threads 2
+
+# Expect one Activ fill square moved in a copy to fail
+base-layers-bad:
+	@mkdir -p $(CHECKS_OUT)/base_layers_bad
+	@$(call CHECKS_EXPECT_FAIL,$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/compare_base_layers.py $(BASE_LAYERS_BEFORE) $(BASE_LAYERS_BEFORE) \
+	  --bad --threads 2,$(CHECKS_OUT)/base_layers_bad/check.log,base-layers-bad,FAIL, 1 of [0-9]+ base layers differ)
 
 # Pad list from the pad table
 # Without PAD_LIST_DEF the positions are worked out as the pad script places the
