@@ -149,6 +149,195 @@ total                                  52           346, with 119 tie cells
 The flops are ``sg13g2_dfrbpq_1`` and are not on the scan chains, so the late
 change's registers stay outside the chains, which the ECO's record states.
 
+Spare cells after the late change
+---------------------------------
+
+========  ========  ========  ========  ========  ========
+Cell      spare_b0  spare_b1  spare_b2  spare_b3  spare_rd
+========  ========  ========  ========  ========  ========
+a21oi_1   2 of 6    3 of 6    2 of 6    1 of 6    3 of 8
+a22oi_1   -         -         -         -         9 of 12
+and2_1    6 of 6    6 of 6    6 of 6    6 of 6    6 of 6
+buf_4     2 of 2    2 of 2    2 of 2    2 of 2    4 of 4
+dfrbpq_1  4 of 12   4 of 12   4 of 12   4 of 12   4 of 4
+inv_1     4 of 6    5 of 6    1 of 6    2 of 6    3 of 4
+mux2_1    4 of 4    4 of 4    4 of 4    4 of 4    4 of 4
+nand2_1   6 of 8    6 of 8    6 of 8    6 of 8    8 of 10
+nand3_1   3 of 3    3 of 3    3 of 3    3 of 3    -
+nand4_1   2 of 2    2 of 2    2 of 2    2 of 2    4 of 4
+nor2_1    7 of 8    6 of 8    5 of 8    5 of 8    4 of 8
+nor3_1    3 of 3    3 of 3    3 of 3    3 of 3    -
+o21ai_1   5 of 6    4 of 6    2 of 6    1 of 6    -
+or2_1     4 of 4    3 of 4    3 of 4    3 of 4    2 of 6
+xnor2_1   5 of 6    5 of 6    5 of 6    5 of 6    -
+xor2_1    6 of 6    6 of 6    6 of 6    6 of 6    -
+total     63 of 82  62 of 82  54 of 82  53 of 82  51 of 70
+========  ========  ========  ========  ========  ========
+
+Each entry gives the free spares of the group out of those placed. The
+late change took these:
+
+========  ========  =====  =====================================================
+Group     Cell      Taken  Instances
+========  ========  =====  =====================================================
+spare_b0  a21oi_1   4      a21oi_1_2, a21oi_1_3, a21oi_1_4, a21oi_1_5
+spare_b0  dfrbpq_1  8      ff0, ff1, ff2, ff3, ff4, ff5, ff10, ff11
+spare_b0  inv_1     2      inv_1_0, inv_1_1
+spare_b0  nand2_1   2      nand2_1_2, nand2_1_3
+spare_b0  nor2_1    1      nor2_1_7
+spare_b0  o21ai_1   1      o21ai_1_1
+spare_b0  xnor2_1   1      xnor2_1_1
+spare_b1  a21oi_1   3      a21oi_1_2, a21oi_1_3, a21oi_1_4
+spare_b1  dfrbpq_1  8      ff0, ff1, ff2, ff3, ff4, ff5, ff10, ff11
+spare_b1  inv_1     1      inv_1_1
+spare_b1  nand2_1   2      nand2_1_2, nand2_1_3
+spare_b1  nor2_1    2      nor2_1_0, nor2_1_7
+spare_b1  o21ai_1   2      o21ai_1_0, o21ai_1_1
+spare_b1  or2_1     1      or2_1_0
+spare_b1  xnor2_1   1      xnor2_1_0
+spare_b2  a21oi_1   4      a21oi_1_0, a21oi_1_1, a21oi_1_4, a21oi_1_5
+spare_b2  dfrbpq_1  8      ff0, ff1, ff2, ff3, ff4, ff5, ff10, ff11
+spare_b2  inv_1     5      inv_1_1, inv_1_2, inv_1_3, inv_1_4, inv_1_5
+spare_b2  nand2_1   2      nand2_1_0, nand2_1_1
+spare_b2  nor2_1    3      nor2_1_0, nor2_1_1, nor2_1_6
+spare_b2  o21ai_1   4      o21ai_1_2, o21ai_1_3, o21ai_1_4, o21ai_1_5
+spare_b2  or2_1     1      or2_1_0
+spare_b2  xnor2_1   1      xnor2_1_5
+spare_b3  a21oi_1   5      a21oi_1_0, a21oi_1_1, a21oi_1_3, a21oi_1_4, a21oi_1_5
+spare_b3  dfrbpq_1  8      ff0, ff1, ff2, ff3, ff4, ff5, ff10, ff11
+spare_b3  inv_1     4      inv_1_2, inv_1_3, inv_1_4, inv_1_5
+spare_b3  nand2_1   2      nand2_1_0, nand2_1_1
+spare_b3  nor2_1    3      nor2_1_0, nor2_1_1, nor2_1_5
+spare_b3  o21ai_1   5      o21ai_1_0, o21ai_1_2, o21ai_1_3, o21ai_1_4, o21ai_1_5
+spare_b3  or2_1     1      or2_1_0
+spare_b3  xnor2_1   1      xnor2_1_5
+spare_rd  a21oi_1   5      a21oi_1_0, a21oi_1_1, a21oi_1_2, a21oi_1_3, a21oi_1_4
+spare_rd  a22oi_1   3      a22oi_1_6, a22oi_1_7, a22oi_1_8
+spare_rd  inv_1     1      inv_1_3
+spare_rd  nand2_1   2      nand2_1_2, nand2_1_4
+spare_rd  nor2_1    4      nor2_1_2, nor2_1_3, nor2_1_4, nor2_1_5
+spare_rd  or2_1     4      or2_1_0, or2_1_3, or2_1_4, or2_1_5
+========  ========  =====  =====================================================
+
+The 32 flops among them carry the names of the late change's
+registers, from ``u_core.u_swap_ctrl_0.cycle_age[0]$_DFFE_PN0P_`` to ``u_core.u_swap_ctrl_3.cycle_age[7]$_DFFE_PN0P_``.
+
+The swap hold takes these spares, each the free one nearest to the pins it
+joins. The distance is its longest connection in um, from cell centre to
+the nearest pin of an existing net it joins, or to the farthest cell on a
+new net.
+
+============  ==================  ============  ===================================================================================  ========
+Role          Spare               Place         Pins and nets                                                                        Distance
+============  ==================  ============  ===================================================================================  ========
+mux0          spare_rd_mux2_1_0   (1410, 1374)  S _016533_, A0 net13885, A1 swap_hold_0, X swap_hold_next_0                          175
+mux1          spare_rd_mux2_1_1   (1422, 1378)  S _018644_, A0 net13885, A1 swap_hold_1, X swap_hold_next_1                          186
+mux2          spare_rd_mux2_1_2   (1435, 1370)  S _020767_, A0 net13885, A1 swap_hold_2, X swap_hold_next_2                          323
+mux3          spare_rd_mux2_1_3   (1437, 1374)  S _040706_, A0 net13883, A1 swap_hold_3, X swap_hold_next_3                          383
+hold0         spare_rd_ff2        (1413, 1351)  D swap_hold_next_0, RESET_B net18414, Q swap_hold_0                                  39
+hold1         spare_rd_ff3        (1430, 1348)  D swap_hold_next_1, RESET_B net18417, Q swap_hold_1                                  87
+hold2         spare_rd_ff1        (1390, 1351)  D swap_hold_next_2, RESET_B net18418, Q swap_hold_2                                  124
+hold3         spare_rd_ff0        (1388, 1348)  D swap_hold_next_3, RESET_B net18418, Q swap_hold_3                                  75
+hold_n0       spare_rd_inv_1_2    (1394, 1370)  A swap_hold_0, Y swap_hold_n_0                                                       118
+gate0         spare_rd_and2_1_5   (1501, 1359)  A u_core.u_branch_engine_0.swap_request, B swap_hold_n_0, X swap_request_held_0      124
+hold_n1       spare_rd_inv_1_0    (1494, 1370)  A swap_hold_1, Y swap_hold_n_1                                                       87
+gate1         spare_rd_and2_1_4   (1501, 1366)  A u_core.u_branch_engine_1.swap_request, B swap_hold_n_1, X swap_request_held_1      160
+hold_n2       spare_rd_inv_1_1    (1495, 1370)  A swap_hold_2, Y swap_hold_n_2                                                       124
+gate2         spare_rd_and2_1_0   (1463, 1363)  A u_core.u_branch_engine_2.swap_request, B swap_hold_n_2, X swap_request_held_2      840
+hold_n3       spare_rd_nor2_1_7   (1435, 1363)  A swap_hold_3, B swap_hold_3, Y swap_hold_n_3                                        61
+gate3         spare_rd_and2_1_1   (1475, 1363)  A u_core.u_branch_engine_3.swap_request, B swap_hold_n_3, X swap_request_held_3      590
+read01        spare_rd_a22oi_1_0  (1430, 1355)  A1 swap_hold_0, A2 _005019_, B1 swap_hold_1, B2 net7315, Y swap_hold_read_01_n       84
+read23        spare_rd_a22oi_1_1  (1445, 1355)  A1 swap_hold_2, A2 net7317, B1 swap_hold_3, B2 net20676, Y swap_hold_read_23_n       65
+control_read  spare_rd_nand2_1_6  (1455, 1359)  A net22953, B _009654_, Y control_read_n                                             51
+read_hold     spare_rd_a21oi_1_5  (1489, 1351)  A1 swap_hold_read_01_n, A2 swap_hold_read_23_n, B1 control_read_n, Y swap_hold_read  102
+read_join     spare_rd_or2_1_2    (1403, 1366)  A eco_net_21, B swap_hold_read, X read_bit_2                                         141
+============  ==================  ============  ===================================================================================  ========
+
+For branch k, holdk is the hold register, muxk reloads it unless byte 0
+of the branch's ``BRANCH_CONTROL`` is written, hold_nk inverts it and gatek
+gates the branch's registered swap request where ``swap_ctrl`` takes it.
+read01 and read23 select the hold bit of the unit read, control_read and
+read_hold limit it to reads of ``BRANCH_CONTROL``, and read_join ORs it into
+read data bit 2 ahead of the read strobe's gate.
+
+Each net that the change makes or joins is estimated from its bounding
+box (um), with 1.25 times that length at 0.173 fF/um and 3.0 fF a pin.
+A new net above 150 fF, half of the 300 fF output limit of
+the _1 cells, gets a spare buffer beside its driver. An existing net is
+held to the limit itself.
+
+=====================================  ======  ================  ===============  ================================
+Net                                    Length  Load before (fF)  Load after (fF)  Buffer
+=====================================  ======  ================  ===============  ================================
+swap_request_held_2                    855     new               191              spare_rd_buf_4_1 at (1468, 1378)
+u_core.u_branch_engine_3.swap_request  691     41                158              -
+net13883                               645     142               155              -
+_009654_                               588     140               148              -
+swap_request_held_3                    541     new               120              -
+u_core.u_branch_engine_2.swap_request  513     101               120              -
+net7315                                431     110               114              -
+_040706_                               462     29                112              -
+net13885                               369     86                104              -
+_020767_                               336     15                88               -
+_005019_                               307     84                87               -
+u_core.u_branch_engine_1.swap_request  273     35                68               -
+_016533_                               219     21                62               -
+_018644_                               211     18                61               -
+u_core.u_branch_engine_0.swap_request  196     31                51               -
+net18418                               84      31                42               -
+net18417                               94      37                41               -
+net7317                                79      24                38               -
+swap_hold_2                            124     new               36               -
+swap_request_held_1                    151     new               36               -
+eco_net_21                             141     10                34               -
+net18414                               44      30                34               -
+swap_hold_1                            102     new               31               -
+net22953                               87      27                31               -
+read_bit_2                             128     new               31               -
+swap_hold_3                            83      new               30               -
+swap_hold_n_0                          118     new               29               -
+swap_request_held_0                    115     new               28               -
+swap_hold_read                         102     new               25               -
+net20676                               71      9                 24               -
+swap_hold_0                            59      new               22               -
+swap_hold_next_3                       75      new               19               -
+swap_hold_next_2                       64      new               17               -
+swap_hold_read_01_n                    63      new               17               -
+swap_hold_read_23_n                    48      new               13               -
+control_read_n                         41      new               12               -
+swap_hold_n_3                          40      new               12               -
+swap_hold_n_2                          39      new               11               -
+swap_hold_next_1                       38      new               11               -
+swap_hold_next_0                       26      new               9                -
+swap_hold_n_1                          11      new               5                -
+=====================================  ======  ================  ===============  ================================
+
+The request gates take spares beside the read mux because ``swap_ctrl``
+takes its request near the core's centre, not in the bank channel. With
+the gates in the channels instead, as first planned (one MUX2 each, the
+hold bit on its select), each hold bit runs from the read mux to the
+channel (um, fF), and the swap request takes a detour (um) through the
+channel on its way back:
+
+======  ===============  =================  ============  ========  =========  ======  ==============
+Branch  swap_ctrl input  Channel spare      Place         Hold run  Hold load  Buffer  Request detour
+======  ===============  =================  ============  ========  =========  ======  ==============
+0       (1593, 1336)     spare_b0_mux2_1_3  (1785, 1699)  720       159        yes     992
+1       (1580, 1295)     spare_b1_mux2_1_3  (1783, 671)   1030      226        yes     1591
+2       (1018, 1348)     spare_b2_mux2_1_0  (784, 1699)   953       209        yes     751
+3       (986, 1310)      spare_b3_mux2_1_0  (781, 667)    1288      281        yes     1585
+======  ===============  =================  ============  ========  =========  ======  ==============
+
+Shortfalls:
+
+* hold_n3: nor2_1 spare_rd_nor2_1_7 stands in for inv_1, with its inputs joined
+
+The tables are written by ``scripts/spare_budget.tcl`` (``make
+spare-budget``) from the late change's routed database of run 09, whose DEF
+run 10 repeats byte for byte, and the frozen level's final DEF, and copied
+here. The planned swap hold of
+release 1.1 is the first metal-only change that takes these spares.
+
 Power grid
 ----------
 
