@@ -49,13 +49,16 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Full sign-off from a clean checkout, outside CI: the frozen layout to GDS; then,
-# side by side, its sign-off with its record, and the late change as an ECO on that
-# layout followed by its own sign-off; then the project's own checks. Each sign-off
-# writes its log beside its folder, and the two levels' runs do not depend on each other.
-# Two levels side by side peaked at about 42 GB (run 10), so they run one after the
-# other where less memory is available when the sign-off starts.
+# Full sign-off from a clean checkout, outside CI. The frozen layout goes to GDS
+# first. Its sign-off then runs beside the later layouts: the late change as an
+# ECO on the frozen routed database, and the swap hold as a metal-only ECO on the
+# late change's. The sign-offs of the two ECO levels follow as job slots free up,
+# and the project's own checks close the run. Each sign-off writes its log beside
+# its folder.
+# Two sign-offs side by side peaked at about 42 GB (run 10), so only one runs at a
+# time where less memory is available when the sign-offs start.
 SIGNOFF_ECO_CONFIG := signoff/godavari_eco.toml
+SIGNOFF_ECO2_CONFIG := signoff/godavari_eco2.toml
 SIGNOFF_SIDE_BY_SIDE_GB ?= 44
 signoff:
 	$(MAKE) synth
@@ -67,12 +70,12 @@ signoff:
 	$(MAKE) layout-picture
 	status=0; available=$$(awk '/MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
 	if [ $$available -ge $(SIGNOFF_SIDE_BY_SIDE_GB) ]; then jobs=2; else jobs=1; fi; \
-	echo "signoff: $$available GB of memory available, $$jobs level(s) at a time"; \
-	$(MAKE) -k -j$$jobs signoff-frozen signoff-eco || status=1; \
+	echo "signoff: $$available GB of memory available, $$jobs job(s) at a time"; \
+	$(MAKE) -k -j$$jobs signoff-frozen signoff-eco signoff-eco2 || status=1; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff-frozen signoff-eco
+.PHONY: signoff-frozen signoff-eco signoff-eco2 later-layouts
 SIGNOFF_RUN = mkdir -p $(SIGNOFF_OUT); echo "$(2): sign-off started at $$(date -u +%H:%M), log in $(SIGNOFF_OUT)/$(2).log"; \
   signoff run $(1) --record --out $(SIGNOFF_OUT)/$(2) > $(SIGNOFF_OUT)/$(2).log 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_OUT)/$(2).log; \
@@ -81,9 +84,16 @@ SIGNOFF_RUN = mkdir -p $(SIGNOFF_OUT); echo "$(2): sign-off started at $$(date -
 signoff-frozen:
 	@$(call SIGNOFF_RUN,$(SIGNOFF_CONFIG),godavari)
 
-signoff-eco:
-	$(MAKE) -j1 eco-layout eco-picture
+# The swap hold starts from the late change's final database, so the two ECO
+# layouts are built one after the other
+later-layouts:
+	$(MAKE) -j1 eco-layout eco-picture eco2-synth eco2-layout eco2-picture
+
+signoff-eco: later-layouts
 	@$(call SIGNOFF_RUN,$(SIGNOFF_ECO_CONFIG),godavari_eco)
+
+signoff-eco2: later-layouts
+	@$(call SIGNOFF_RUN,$(SIGNOFF_ECO2_CONFIG),godavari_eco2)
 
 clean:
 	rm -rf build/*

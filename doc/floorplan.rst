@@ -227,35 +227,42 @@ joins. The distance is its longest connection in um, from cell centre to
 the nearest pin of an existing net it joins, or to the farthest cell on a
 new net.
 
-============  ==================  ============  ===================================================================================  ========
-Role          Spare               Place         Pins and nets                                                                        Distance
-============  ==================  ============  ===================================================================================  ========
-mux0          spare_rd_mux2_1_0   (1410, 1374)  S _016533_, A0 net13885, A1 swap_hold_0, X swap_hold_next_0                          175
-mux1          spare_rd_mux2_1_1   (1422, 1378)  S _018644_, A0 net13885, A1 swap_hold_1, X swap_hold_next_1                          186
-mux2          spare_rd_mux2_1_2   (1435, 1370)  S _020767_, A0 net13885, A1 swap_hold_2, X swap_hold_next_2                          323
-mux3          spare_rd_mux2_1_3   (1437, 1374)  S _040706_, A0 net13883, A1 swap_hold_3, X swap_hold_next_3                          383
-hold0         spare_rd_ff2        (1413, 1351)  D swap_hold_next_0, RESET_B net18414, Q swap_hold_0                                  39
-hold1         spare_rd_ff3        (1430, 1348)  D swap_hold_next_1, RESET_B net18417, Q swap_hold_1                                  87
-hold2         spare_rd_ff1        (1390, 1351)  D swap_hold_next_2, RESET_B net18418, Q swap_hold_2                                  124
-hold3         spare_rd_ff0        (1388, 1348)  D swap_hold_next_3, RESET_B net18418, Q swap_hold_3                                  75
-hold_n0       spare_rd_inv_1_2    (1394, 1370)  A swap_hold_0, Y swap_hold_n_0                                                       118
-gate0         spare_rd_and2_1_5   (1501, 1359)  A u_core.u_branch_engine_0.swap_request, B swap_hold_n_0, X swap_request_held_0      124
-hold_n1       spare_rd_inv_1_0    (1494, 1370)  A swap_hold_1, Y swap_hold_n_1                                                       87
-gate1         spare_rd_and2_1_4   (1501, 1366)  A u_core.u_branch_engine_1.swap_request, B swap_hold_n_1, X swap_request_held_1      160
-hold_n2       spare_rd_inv_1_1    (1495, 1370)  A swap_hold_2, Y swap_hold_n_2                                                       124
-gate2         spare_rd_and2_1_0   (1463, 1363)  A u_core.u_branch_engine_2.swap_request, B swap_hold_n_2, X swap_request_held_2      840
-hold_n3       spare_rd_nor2_1_7   (1435, 1363)  A swap_hold_3, B swap_hold_3, Y swap_hold_n_3                                        61
-gate3         spare_rd_and2_1_1   (1475, 1363)  A u_core.u_branch_engine_3.swap_request, B swap_hold_n_3, X swap_request_held_3      590
-read01        spare_rd_a22oi_1_0  (1430, 1355)  A1 swap_hold_0, A2 _005019_, B1 swap_hold_1, B2 net7315, Y swap_hold_read_01_n       84
-read23        spare_rd_a22oi_1_1  (1445, 1355)  A1 swap_hold_2, A2 net7317, B1 swap_hold_3, B2 net20676, Y swap_hold_read_23_n       65
-control_read  spare_rd_nand2_1_6  (1455, 1359)  A net22953, B _009654_, Y control_read_n                                             51
-read_hold     spare_rd_a21oi_1_5  (1489, 1351)  A1 swap_hold_read_01_n, A2 swap_hold_read_23_n, B1 control_read_n, Y swap_hold_read  102
-read_join     spare_rd_or2_1_2    (1403, 1366)  A eco_net_21, B swap_hold_read, X read_bit_2                                         141
-============  ==================  ============  ===================================================================================  ========
+============  ==================  ============  ==================================================================================================  ========
+Role          Spare               Place         Pins and nets                                                                                       Distance
+============  ==================  ============  ==================================================================================================  ========
+mux0          spare_rd_mux2_1_0   (1410, 1374)  S _016533_, A0 net13885, A1 swap_hold_0, X swap_hold_next_0                                         175
+mux1          spare_rd_mux2_1_1   (1422, 1378)  S _018644_, A0 net13885, A1 swap_hold_1, X swap_hold_next_1                                         186
+mux2          spare_rd_mux2_1_2   (1435, 1370)  S _020767_, A0 net13885, A1 swap_hold_2, X swap_hold_next_2                                         323
+mux3          spare_rd_mux2_1_3   (1437, 1374)  S _040706_, A0 net13883, A1 swap_hold_3, X swap_hold_next_3                                         383
+hold0         spare_rd_ff2        (1413, 1351)  D swap_hold_next_0, RESET_B net18414, Q swap_hold_0                                                 39
+hold1         spare_rd_ff3        (1430, 1348)  D swap_hold_next_1, RESET_B net18417, Q swap_hold_1                                                 87
+hold2         spare_rd_ff1        (1390, 1351)  D swap_hold_next_2, RESET_B net18418, Q swap_hold_2                                                 124
+hold3         spare_rd_ff0        (1388, 1348)  D swap_hold_next_3, RESET_B net18418, Q swap_hold_3                                                 75
+hold_n0       spare_rd_inv_1_2    (1394, 1370)  A swap_hold_0, Y swap_hold_n_0                                                                      118
+gate0         spare_rd_and2_1_5   (1501, 1359)  A u_core.u_branch_engine_0.swap_request, B swap_hold_n_0, X swap_request_held_0                     124
+engine_idle0  spare_rd_nor2_1_1   (1503, 1359)  A u_core.u_swap_ctrl_0.swap_pending, B u_core.u_branch_engine_0.swap_request, Y engine_swap_idle_0  122
+hold_n1       spare_rd_inv_1_0    (1494, 1370)  A swap_hold_1, Y swap_hold_n_1                                                                      87
+gate1         spare_rd_and2_1_4   (1501, 1366)  A u_core.u_branch_engine_1.swap_request, B swap_hold_n_1, X swap_request_held_1                     160
+engine_idle1  spare_rd_nor2_1_0   (1489, 1363)  A u_core.u_swap_ctrl_1.swap_pending, B u_core.u_branch_engine_1.swap_request, Y engine_swap_idle_1  171
+hold_n2       spare_rd_inv_1_1    (1495, 1370)  A swap_hold_2, Y swap_hold_n_2                                                                      124
+gate2         spare_rd_and2_1_0   (1463, 1363)  A u_core.u_branch_engine_2.swap_request, B swap_hold_n_2, X swap_request_held_2                     840
+engine_idle2  spare_rd_nor2_1_6   (1429, 1363)  A u_core.u_swap_ctrl_2.swap_pending, B u_core.u_branch_engine_2.swap_request, Y engine_swap_idle_2  436
+hold_n3       spare_rd_nand2_1_1  (1385, 1359)  A swap_hold_3, B swap_hold_3, Y swap_hold_n_3                                                       93
+gate3         spare_rd_and2_1_1   (1475, 1363)  A u_core.u_branch_engine_3.swap_request, B swap_hold_n_3, X swap_request_held_3                     590
+engine_idle3  spare_rd_nor2_1_7   (1435, 1363)  A u_core.u_swap_ctrl_3.swap_pending, B u_core.u_branch_engine_3.swap_request, Y engine_swap_idle_3  550
+read01        spare_rd_a22oi_1_0  (1430, 1355)  A1 swap_hold_0, A2 _005019_, B1 swap_hold_1, B2 net7315, Y swap_hold_read_01_n                      84
+read23        spare_rd_a22oi_1_1  (1445, 1355)  A1 swap_hold_2, A2 net7317, B1 swap_hold_3, B2 net20676, Y swap_hold_read_23_n                      65
+control_read  spare_rd_nand2_1_6  (1455, 1359)  A net22953, B _009654_, Y control_read_n                                                            51
+read_hold     spare_rd_a21oi_1_5  (1489, 1351)  A1 swap_hold_read_01_n, A2 swap_hold_read_23_n, B1 control_read_n, Y swap_hold_read                 102
+read_join     spare_rd_or2_1_2    (1403, 1366)  A eco_net_21, B swap_hold_read, X read_bit_2                                                        141
+============  ==================  ============  ==================================================================================================  ========
 
 For branch k, holdk is the hold register, muxk reloads it unless byte 0
 of the branch's ``BRANCH_CONTROL`` is written, hold_nk inverts it and gatek
 gates the branch's registered swap request where ``swap_ctrl`` takes it.
+Synthesis shares one NOR of ``swap_pending`` and the request between
+``swap_ctrl`` and the branch engine's cycle start, so engine_idlek rebuilds
+that NOR from the ungated request for the cycle start alone.
 read01 and read23 select the hold bit of the unit read, control_read and
 read_hold limit it to reads of ``BRANCH_CONTROL``, and read_join ORs it into
 read data bit 2 ahead of the read strobe's gate.
@@ -269,23 +276,30 @@ held to the limit itself.
 =====================================  ======  ================  ===============  ================================
 Net                                    Length  Load before (fF)  Load after (fF)  Buffer
 =====================================  ======  ================  ===============  ================================
+u_core.u_swap_ctrl_2.swap_pending      828     194               197              -
 swap_request_held_2                    855     new               191              spare_rd_buf_4_1 at (1468, 1378)
-u_core.u_branch_engine_3.swap_request  691     41                158              -
+u_core.u_branch_engine_3.swap_request  691     41                161              -
 net13883                               645     142               155              -
+u_core.u_swap_ctrl_3.swap_pending      645     150               154              -
 _009654_                               588     140               148              -
+u_core.u_branch_engine_2.swap_request  513     101               123              -
 swap_request_held_3                    541     new               120              -
-u_core.u_branch_engine_2.swap_request  513     101               120              -
+engine_swap_idle_3                     526     new               117              -
 net7315                                431     110               114              -
 _040706_                               462     29                112              -
 net13885                               369     86                104              -
+engine_swap_idle_2                     436     new               97               -
 _020767_                               336     15                88               -
 _005019_                               307     84                87               -
-u_core.u_branch_engine_1.swap_request  273     35                68               -
+u_core.u_swap_ctrl_0.swap_pending      292     75                78               -
+u_core.u_swap_ctrl_1.swap_pending      289     74                77               -
+u_core.u_branch_engine_1.swap_request  285     35                74               -
 _016533_                               219     21                62               -
 _018644_                               211     18                61               -
-u_core.u_branch_engine_0.swap_request  196     31                51               -
+u_core.u_branch_engine_0.swap_request  196     31                54               -
 net18418                               84      31                42               -
 net18417                               94      37                41               -
+engine_swap_idle_1                     171     new               40               -
 net7317                                79      24                38               -
 swap_hold_2                            124     new               36               -
 swap_request_held_1                    151     new               36               -
@@ -294,18 +308,19 @@ net18414                               44      30                34             
 swap_hold_1                            102     new               31               -
 net22953                               87      27                31               -
 read_bit_2                             128     new               31               -
-swap_hold_3                            83      new               30               -
+swap_hold_3                            86      new               31               -
 swap_hold_n_0                          118     new               29               -
+engine_swap_idle_0                     118     new               28               -
 swap_request_held_0                    115     new               28               -
 swap_hold_read                         102     new               25               -
 net20676                               71      9                 24               -
+swap_hold_n_3                          93      new               23               -
 swap_hold_0                            59      new               22               -
 swap_hold_next_3                       75      new               19               -
 swap_hold_next_2                       64      new               17               -
 swap_hold_read_01_n                    63      new               17               -
 swap_hold_read_23_n                    48      new               13               -
 control_read_n                         41      new               12               -
-swap_hold_n_3                          40      new               12               -
 swap_hold_n_2                          39      new               11               -
 swap_hold_next_1                       38      new               11               -
 swap_hold_next_0                       26      new               9                -
@@ -330,13 +345,15 @@ Branch  swap_ctrl input  Channel spare      Place         Hold run  Hold load  B
 
 Shortfalls:
 
-* hold_n3: nor2_1 spare_rd_nor2_1_7 stands in for inv_1, with its inputs joined
+* hold_n3: nand2_1 spare_rd_nand2_1_1 stands in for inv_1, with its inputs joined
+
+Written by ``scripts/spare_budget.tcl`` from the late change's routed
+database and the frozen level's final DEF.
 
 The tables are written by ``scripts/spare_budget.tcl`` (``make
-spare-budget``) from the late change's routed database of run 09, whose DEF
-run 10 repeats byte for byte, and the frozen level's final DEF, and copied
-here. The planned swap hold of
-release 1.1 is the first metal-only change that takes these spares.
+spare-budget``) from the late change's routed database and the frozen
+level's final DEF of run 10, and copied here. The swap hold of release 1.1
+is the first metal-only change that takes these spares (run 11).
 
 Power grid
 ----------

@@ -25,6 +25,7 @@ eco-src:
 # Release 1.1: the late change's sources with the swap hold's patches on top
 ECO2_SRC := build/eco2/src
 ECO2_PATCHES := $(sort $(wildcard eco2/*.patch))
+ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))' 2>/dev/null)
 .PHONY: eco2-src
 eco2-src:
 	@mkdir -p $(dir $(ECO2_SRC))
@@ -46,3 +47,10 @@ ECO_FINAL_DEF = build/flow/results/final_eco/godavari_chip.def
 eco-picture:
 	cd $(dir $(ECO_FINAL_DEF)) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(ECO_FINAL_DEF)) \
 	  LAYOUT_IMAGE=$(abspath doc/layout_eco.png) LAYOUT_RESOLUTION=4.0 openroad -exit -threads 4 $(abspath flow/layout_image.tcl)
+
+# Picture of the layout after the swap hold's metal-only ECO
+ECO2_FINAL_DEF = build/flow/results/final_eco2/godavari_chip.def
+.PHONY: eco2-picture
+eco2-picture:
+	cd $(dir $(ECO2_FINAL_DEF)) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(ECO2_FINAL_DEF)) \
+	  LAYOUT_IMAGE=$(abspath doc/layout_eco2.png) LAYOUT_RESOLUTION=4.0 openroad -exit -threads 4 $(abspath flow/layout_image.tcl)

@@ -117,18 +117,6 @@ foreach {buffer net} $eco2_buffers {
   eco2_connect $buffer X $net
 }
 
-# Name the hold registers as the changed RTL does
-# The register names must match the synthesis of the changed register file,
-# so that the equivalence checks pair them.
-for {set k 0} {$k < 4} {incr k} {
-  set name [dict get $eco2_cells hold$k]
-  set register [format {u_core.u_reg_file.g_branch\[%d\].swap_hold_q$_DFFE_PN0P_} $k]
-  [$block findInst $name] rename $register
-  dict set start_cells $register [dict get $start_cells $name]
-  dict unset start_cells $name
-  puts "eco2: $name is now [[$block findInst $register] getName]"
-}
-
 # Keep the taken spares as they are through routing
 foreach {role name} $eco2_cells {
   set inst [$block findInst $name]

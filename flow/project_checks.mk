@@ -129,8 +129,10 @@ idle-power-bad:
 	  --plusargs "$$(cat $(CHECKS_CASES)/idle_power_busy_idle.plusargs)" --out $(CHECKS_OUT)/idle_power_bad,$(CHECKS_OUT)/idle_power_bad/check.log,idle-power-bad,standard-cell power in idle is .* over 16%)
 
 # Signal wires below TopMetal2, where the sign-off also counts the bond pads' port shapes
+TOP_LAYER_DEFS ?= $(CHECKS_ROUTED_DEF) $(PROJECT_ROOT)/build/flow/results/final_eco/godavari_chip.def \
+  $(PROJECT_ROOT)/build/flow/results/final_eco2/godavari_chip.def
 top-layer:
-	@python3 $(PROJECT_ROOT)/scripts/check_top_layer.py $(CHECKS_ROUTED_DEF)
+	@for def in $(TOP_LAYER_DEFS); do python3 $(PROJECT_ROOT)/scripts/check_top_layer.py $$def || exit 1; done
 
 # Expect a net routed on TopMetal2 to be named
 top-layer-bad:
@@ -210,7 +212,7 @@ pad-list-check-bad:
 # Every project check and every bad input, with a closing count
 CHECKS_ALL ?= pad-list-check pad-list-check-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
   idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
-  swap-visibility swap-visibility-bad top-layer top-layer-bad fill-rules-bad
+  swap-visibility swap-visibility-bad top-layer top-layer-bad fill-rules-bad base-layers base-layers-bad
 project-checks:
 	@passed=0; failed=0; \
 	for step in $(CHECKS_ALL); do \

@@ -253,6 +253,16 @@ set swap_loads {
   {_042506_/B}
 }
 
+# Synthesis shares NOR(swap_pending, swap_request) between swap_ctrl and the
+# branch engine's cycle start, which must keep seeing the ungated request. The
+# shared gate takes the held request, so these loads move to a gate of their own.
+set engine_start_loads {
+  {_057393_/D}
+  {_057814_/B}
+  {_058241_/D}
+  {_058236_/C}
+}
+
 set needs {}
 for {set k 0} {$k < 4} {incr k} {
   lappend needs [list mux$k {sg13g2_mux2_1} {rd} [list \
@@ -268,13 +278,17 @@ for {set k 0} {$k < 4} {incr k} {
     [list Q [list new swap_hold_$k]]]]
 }
 for {set k 0} {$k < 4} {incr k} {
-  lappend needs [list hold_n$k {sg13g2_inv_1 sg13g2_nor2_1 sg13g2_nand2_1} [list rd b$k] [list \
+  lappend needs [list hold_n$k {sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1} [list rd b$k] [list \
     [list A [list new swap_hold_$k]] \
     [list Y [list new swap_hold_n_$k]]]]
   lappend needs [list gate$k {sg13g2_and2_1} [list rd b$k] [list \
     [list A [list net "u_core.u_branch_engine_$k.swap_request"]] \
     [list B [list new swap_hold_n_$k]] \
     [list X [list drive swap_request_held_$k {*}[lindex $swap_loads $k]]]]]
+  lappend needs [list engine_idle$k {sg13g2_nor2_1} [list rd b$k] [list \
+    [list A [list net "u_core.u_swap_ctrl_$k.swap_pending"]] \
+    [list B [list net "u_core.u_branch_engine_$k.swap_request"]] \
+    [list Y [list drive engine_swap_idle_$k {*}[lindex $engine_start_loads $k]]]]]
 }
 lappend needs [list read01 {sg13g2_a22oi_1} {rd} [list \
   [list A1 {new swap_hold_0}] [list A2 [list net {*}[lindex $unit_nets 0]]] \
@@ -704,6 +718,9 @@ puts $out ""
 puts $out "For branch k, holdk is the hold register, muxk reloads it unless byte 0"
 puts $out "of the branch's \`\`BRANCH_CONTROL\`\` is written, hold_nk inverts it and gatek"
 puts $out "gates the branch's registered swap request where \`\`swap_ctrl\`\` takes it."
+puts $out "Synthesis shares one NOR of \`\`swap_pending\`\` and the request between"
+puts $out "\`\`swap_ctrl\`\` and the branch engine's cycle start, so engine_idlek rebuilds"
+puts $out "that NOR from the ungated request for the cycle start alone."
 puts $out "read01 and read23 select the hold bit of the unit read, control_read and"
 puts $out "read_hold limit it to reads of \`\`BRANCH_CONTROL\`\`, and read_join ORs it into"
 puts $out "read data bit 2 ahead of the read strobe's gate."
