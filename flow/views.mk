@@ -48,14 +48,24 @@ VIEWS_STEPS = views-inputs views-gds views-layout views-modes views-model-sdc \
 
 .PHONY: views views-one views-inputs views-gds views-model-sdc views-check views-check-bad views-readme
 
-# Views of the frozen chip and of the chip after the late change
+# Views of the frozen chip, of the chip after the late change and of the chip
+# with the swap hold
 VIEWS_ECO_RESULTS = $(VIEWS_ROOT)/build/flow/results/ihp-sg13g2/godavari/eco
 VIEWS_ECO_FINAL = $(VIEWS_ROOT)/build/flow/results/final_eco
+VIEWS_ECO2_RESULTS = $(VIEWS_ROOT)/build/flow/results/ihp-sg13g2/godavari/eco2
+VIEWS_ECO2_FINAL = $(VIEWS_ROOT)/build/flow/results/final_eco2
+.PHONY: views-eco2
 views:
 	$(MAKE) views-one
 	$(MAKE) views-one VIEWS_NAME=godavari_eco VIEWS_ODB=$(VIEWS_ECO_RESULTS)/6_final.odb \
-	  VIEWS_SDC=$(VIEWS_ECO_RESULTS)/6_final.sdc VIEWS_DEF=$(VIEWS_ECO_FINAL)/godavari_chip.def \
+	  VIEWS_SDC=$(VIEWS_ECO_RESULTS)/6_1_fill.sdc VIEWS_DEF=$(VIEWS_ECO_FINAL)/godavari_chip.def \
 	  VIEWS_GDS=$(VIEWS_ECO_FINAL)/godavari_chip.gds
+	$(MAKE) views-eco2
+
+views-eco2:
+	$(MAKE) views-one VIEWS_NAME=godavari_eco2 VIEWS_ODB=$(VIEWS_ECO2_RESULTS)/6_final.odb \
+	  VIEWS_SDC=$(VIEWS_ECO2_RESULTS)/6_1_fill.sdc VIEWS_DEF=$(VIEWS_ECO2_FINAL)/godavari_chip.def \
+	  VIEWS_GDS=$(VIEWS_ECO2_FINAL)/godavari_chip.gds
 
 views-one:
 	@start=$$(date +%s); \
