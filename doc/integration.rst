@@ -153,6 +153,9 @@ skew of the ``ref_clk`` port registers   0.254 ns, limit 0.6 ns         run 09
 After the late change the chip meets them too: setup slack +0.301 ns in
 ``func`` and ``bist`` and +8.736 ns in ``shift``, hold slack +0.209 ns at the
 slow and +0.077 ns at the fast corner, and 0.255 ns of port skew (run 09).
+With the swap hold of release 1.1 the figures are setup slack +0.270 ns in ``func`` and ``bist`` and
++8.736 ns in ``shift``, hold slack +0.209 ns at the slow and +0.077 ns at the
+fast corner, and 0.256 ns of port skew (run 11).
 
 Reset
 -----
@@ -262,13 +265,36 @@ worst DC current density in the grid     8% of the Metal1 limit (VSS)   run 05
 The chip is one level, so the whole drop limit belongs to it, and your package
 and board add their own drop on top.
 
+Registers added after release 1.0
+---------------------------------
+
+The ECO levels add register bits that the frozen chip lacks. Branch K's
+registers start at 0x400 + 0x80 x K, as in *Godavari-BRC interface*. The
+patched copies of that document, which ``make eco-src`` and ``make eco2-src``
+write, describe both bits in full.
+
+===========================  ======  ===================  ======  =========================================
+Level                        Offset  Register and bits    Access  Reset
+===========================  ======  ===================  ======  =========================================
+``godavari_eco`` (1.0)       +0x28   ``CYCLE_AGE``, 7:0   RO      0
+``godavari_eco2`` (1.1)      +0x00   ``BRANCH_CONTROL``,  RW      0 by ``reset_n``; a software reset of the
+                                     bit 2 ``SWAP_HOLD``          branch and the BIST request keep it
+===========================  ======  ===================  ======  =========================================
+
+In release 1.0, bit 2 of ``BRANCH_CONTROL`` is ignored when written and reads
+0. From release 1.1 every write of byte 0 sets ``CYCLE_ENABLE``,
+``SOFTWARE_RESET`` and ``SWAP_HOLD`` together, so your software must write
+bit 2 as 0 unless it wants to hold the swap. The hold registers sit on spare
+flops outside the scan chains, as the late change's registers do.
+
 Hand-off views
 --------------
 
 ``make views`` builds the views that the package and board work needs from a
 finished layout, such as the one that ``make signoff`` leaves in ``build/``.
 None of them is committed to the repository, so build them from a checkout of
-the commit that was signed off.
+the commit that was signed off. It builds them for all three levels, and
+``make views-eco2`` for the swap hold's layout alone.
 
 =========  ==============================================  ==============================
 View       Contents                                        Variants
@@ -292,13 +318,14 @@ What was not checked
 --------------------
 
 The chip is not signed off in the strict sense. Run 10, the release 1.0.1
-sign-off of both levels, ended open on one item alone: the routing check
-counts the bond pad openings on TopMetal2 as routing. ``make top-layer``
-shows that no signal wire is on TopMetal2.
+sign-off of the frozen chip and the late change, and run 11, the sign-off of
+the swap hold, ended open on one item alone: the routing check counts the
+bond pad openings on TopMetal2 as routing. ``make top-layer`` shows that no
+signal wire is on TopMetal2 in any of the three layouts.
 
-The DRC of both levels ran the kit's complete deck: the main rules, the extra
-rules, the fill rules and the density rules (863 KLayout rules on each GDS,
-run 10). It found nothing outside the kit's own cells. Inside them, the 907
+The DRC of all three levels ran the kit's complete deck: the main rules, the
+extra rules, the fill rules and the density rules (863 KLayout rules on each
+GDS, runs 10 and 11). It found nothing outside the kit's own cells. Inside them, the 907
 markers where a bond pad meets its I/O cell are the kit's and are not counted.
 
 Some checks were left out or cannot see part of the chip:
@@ -314,5 +341,5 @@ Some checks were left out or cannot see part of the chip:
   IOVSS were not analysed.
 * No test patterns were generated and no fault coverage was measured. The
   scan chains are only checked by the shift simulation.
-* The registers of the late change (run 09) sit on spare flops outside the
-  scan chains.
+* The registers of the late change (run 09) and the hold registers of the
+  swap hold (run 11) sit on spare flops outside the scan chains.

@@ -1,6 +1,53 @@
 Godavari-BRC release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``SWAP_HOLD`` in bit 2 of each branch's ``BRANCH_CONTROL``.
+While it is set, a clean cycle end of that branch does not swap its banks.
+The ring keeps running on the working bank, the trunk keeps the shadow bank,
+and ``CYCLE_AGE`` keeps counting to 255. ``reset_n`` clears the bit, and a
+software reset of the branch leaves it. The copy of *Godavari-BRC interface*
+that ``make eco2-src`` writes describes the bit in "Swap hold", with the core
+cycle in which it is sampled.
+
+The change is a metal-only ECO of the late change's routed database, as a
+block sees a change after its base layers are taped out. It takes 25 spare
+cells and one spare buffer beside the read mux and adds, removes, moves and
+resizes no cell. Only wires, vias and metal fill change, and the base layers
+of the GDS equal those of the late change's GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+   * - ``godavari_eco2``
+     - SIGNOFF OPEN on the tool row of the top-layer item alone (run 11);
+       DRC 0 in 863 rules and density, LVS 24 of 24; frozen outline, pins,
+       pin order, placement and base layers kept; 0 cells added, removed,
+       moved or resized, 76 nets rerouted
+
+The frozen chip and the late change (``godavari`` and ``godavari_eco``) are
+those of release 1.0.1, and their GDS files are unchanged. *Godavari-BRC
+floorplan*, "Spare cells after the late change", lists the spares that the
+swap hold takes.
+
+If your software writes byte 0 of ``BRANCH_CONTROL``, it must now write bit 2
+as well: a 1 there, which release 1.0 ignored, holds the swap.
+
+Open in release 1.1:
+
+* The sign-off's top-layer item counts the bond pad terminals on TopMetal2 as
+  routing, on all three levels. The project's own check of the same DEF
+  files stands in for it.
+* The swap hold was signed off on the layouts of release 1.0.1's run (run
+  11). One ``make signoff`` of all three levels from a clean checkout has not
+  yet run.
+* The hold registers, like those of the late change, are not on the scan
+  chains.
+
 Release 1.0.1
 -------------
 

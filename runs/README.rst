@@ -144,3 +144,12 @@ decided something.
      - 0
      - 0
      - 69,723 cells; 302 added, 0 moved
+   * - 11 release 1.1, ``godavari_eco2``, swap hold as a metal-only ECO on run 10's late-change layout
+     - cf3d10b
+     - GDS, sign-off
+     - 0.270
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - 69,723 cells; 0 added, removed, moved or resized, 76 nets rerouted

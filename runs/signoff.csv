@@ -39,3 +39,23 @@ godavari_eco,setup_slack_ns,0.301148
 godavari_eco,synth_cells,55558
 godavari_eco,timed_endpoints,120890
 godavari_eco,wire_length_um,5.35193e+06
+godavari_eco2,bench_cycles,183792
+godavari_eco2,bench_full_end_ns,1.43805e+06
+godavari_eco2,bench_full_start_ns,181893
+godavari_eco2,bench_idle_end_ns,1.51887e+06
+godavari_eco2,bench_idle_start_ns,1.47887e+06
+godavari_eco2,bench_trunk_process_cycles,547
+godavari_eco2,cell_area_um2,1.38607e+06
+godavari_eco2,core_area_um2,3.4027e+06
+godavari_eco2,die_area_um2,6.60696e+06
+godavari_eco2,excepted_endpoints,22128
+godavari_eco2,exceptions,18
+godavari_eco2,hold_slack_ns,0.077296
+godavari_eco2,max_delays_ns,28.5106
+godavari_eco2,multicycles,118
+godavari_eco2,period_ns,8.5106
+godavari_eco2,power_mw,13.3058
+godavari_eco2,setup_slack_ns,0.269745
+godavari_eco2,synth_cells,55435
+godavari_eco2,timed_endpoints,120914
+godavari_eco2,wire_length_um,5.35854e+06

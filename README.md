@@ -12,47 +12,57 @@ frame buffers.
 
 ![Layout](doc/layout.png)
 
-This is release 1.0.1. `godavari` and `godavari_eco` both end in SIGNOFF OPEN
-on the tool row `routing:top_layer` alone (run 10), so neither is signed off
-in the strict sense. The row stands in `signoff/pending` with its reason, and
-the project's own check stands in for it. Both GDS files pass the kit's
-complete DRC deck, its extra rules and its fill and density rules included.
+This is release 1.1. It adds `SWAP_HOLD`, a bit per branch that holds the
+bank swap, to the chip after the late change, as a metal-only ECO on that
+layout's routed database: `godavari_eco2`. The three levels end in SIGNOFF
+OPEN on the tool row `routing:top_layer` alone (runs 10 and 11), so none is
+signed off in the strict sense. The row stands in `signoff/pending` with its
+reason, and the project's own check stands in for it. All three GDS files
+pass the kit's complete DRC deck, its extra rules and its fill and density
+rules included.
 
-The chip went through the sign-off twice from one clean `make signoff`
-(commit 4ea0848, run 10): the frozen chip as `godavari`, and the chip after
-the late change, an 8-bit cycle-age count per branch added as an ECO on the
-frozen routed database, as `godavari_eco`. The ECO uses the spare cells that
-the frozen layout holds, keeps the die, pads and SRAMs, and moves no cell of
-the frozen database.
+The frozen chip, `godavari`, and the chip after the late change,
+`godavari_eco`, went through the sign-off from one clean `make signoff`
+(commit 4ea0848, run 10). The late change, an 8-bit cycle-age count per
+branch, was added as an ECO on the frozen routed database with the spare
+cells that it holds. It keeps the die, pads and SRAMs and moves no cell of
+the frozen database. The swap hold (run 11) was then built on run 10's
+layouts: it reconnects 25 spare cells and a spare buffer and adds, removes,
+moves and resizes no cell, so only metal and vias change. One clean `make
+signoff` of all three levels together has not yet run.
 
 ![Layout after the ECO](doc/layout_eco.png)
+
+![Layout with the swap hold](doc/layout_eco2.png)
 
 ## Targets and results
 
 Each figure names the run in `runs/` that made it. Run 10 comes from commit
 4ea0848. Its layouts, netlists and timing are byte for byte those of run 09
-(commit f666c8f), since release 1.0.1 changed the fill alone.
+(commit f666c8f), since release 1.0.1 changed the fill alone. Run 11 (commit
+cf3d10b) built the swap hold on run 10's late-change layout and signed it
+off.
 
-| Target | Specification | `godavari` (run 10) | `godavari_eco` (run 10) | State |
-|---|---|---|---|---|
-| Cells after synthesis | about 55,000 (corrected from 32,000 after the first synthesis) | 55,228 | 55,558 | corrected estimate, see below |
-| `bench_trunk_process_cycles` | at most 800 | 547 | 547 | closed |
-| Setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.695 / +8.743 / +0.695 ns, TNS 0 | +0.301 / +8.736 / +0.301 ns, TNS 0 | closed |
-| Hold WNS, slow / fast corner, every mode | at least 0 | +0.204 / +0.070 ns | +0.209 / +0.077 ns | closed |
-| Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.254 ns | 0.255 ns | closed |
-| Static IR drop | at most 3% | 0.10% (1.26 mV) | 0.10% (1.26 mV) | closed |
-| Power on the workload, typical corner | none | 13.3 mW | 13.3 mW | figure |
-| Idle standard-cell power against full load, synthesized / routed | at most 16% | 8.4% / 13.1% (`make idle-power`, `make idle-power-routed`) | | closed |
-| Die area (`die_area_um2`) | at most 6,607,000 | 6,606,956 | 6,606,956 | closed |
-| Utilization as the plan counts it | 53% | 53.1% at freeze | | closed |
-| DRC with the kit's extra rules, LVS | 0, clean | 0 in 863 rules and density, 24 of 24 | 0 in 863 rules and density, 24 of 24 | closed |
-| DC current density in the grid | within the technology LEF | worst 8% of the Metal1 limit (VDD) | | closed |
-| Antennas, kit deck made strict, on the GDS | none | 0 items in 31 rules (run 09; fill is tied to no gate) | 0 items in 31 rules (run 09) | closed |
-| Equivalence and RTL check of the routed netlist | every register | 13,642 registers | 13,674 registers; the team checker also proves it (`make eco-equivalence`, exit 0 in 22 s) | closed |
-| Line and branch coverage | at least 90% | 99.4%, 98.2% | 99.4%, 98.2% | closed |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | closed |
-| Instances changed by the ECO | no frozen cell moved | | 302 added, 32 spare flops renamed, 0 resized, 0 moved, 878 nets rerouted | closed |
-| Sign-off verdict | SIGNOFF PASS | OPEN on the tool row `routing:top_layer` | OPEN on the same tool row | open (tool) |
+| Target | Specification | `godavari` (run 10) | `godavari_eco` (run 10) | `godavari_eco2` (run 11) | State |
+|---|---|---|---|---|---|
+| Cells after synthesis | about 55,000 (corrected from 32,000 after the first synthesis) | 55,228 | 55,558 | 55,435 (the layout keeps the late change's 69,723 placed cells) | corrected estimate, see below |
+| `bench_trunk_process_cycles` | at most 800 | 547 | 547 | 547 | closed |
+| Setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.695 / +8.743 / +0.695 ns, TNS 0 | +0.301 / +8.736 / +0.301 ns, TNS 0 | +0.270 / +8.736 / +0.270 ns, TNS 0 | closed |
+| Hold WNS, slow / fast corner, every mode | at least 0 | +0.204 / +0.070 ns | +0.209 / +0.077 ns | +0.209 / +0.077 ns | closed |
+| Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.254 ns | 0.255 ns | 0.256 ns | closed |
+| Static IR drop | at most 3% | 0.10% (1.26 mV) | 0.10% (1.26 mV) | 0.10% (1.26 mV) | closed |
+| Power on the workload, typical corner | none | 13.3 mW | 13.3 mW | 13.3 mW | figure |
+| Idle standard-cell power against full load, synthesized / routed | at most 16% | 8.4% / 13.1% (`make idle-power`, `make idle-power-routed`) | | | closed |
+| Die area (`die_area_um2`) | at most 6,607,000 | 6,606,956 | 6,606,956 | 6,606,956 | closed |
+| Utilization as the plan counts it | 53% | 53.1% at freeze | | | closed |
+| DRC with the kit's extra rules, LVS | 0, clean | 0 in 863 rules and density, 24 of 24 | 0 in 863 rules and density, 24 of 24 | 0 in 863 rules and density, 24 of 24 | closed |
+| DC current density in the grid | within the technology LEF | worst 8% of the Metal1 limit (VDD) | | | closed |
+| Antennas, kit deck made strict, on the GDS | none | 0 items in 31 rules (run 09; fill is tied to no gate) | 0 items in 31 rules (run 09) | not run; the router's check and the sign-off's found none | closed for the first two |
+| Equivalence and RTL check of the routed netlist | every register | 13,642 registers | 13,674 registers; the team checker also proves it (`make eco-equivalence`, exit 0 in 22 s) | 13,678 registers; the team checker also proves it (`make eco2-equivalence`, exit 0 in 21 s) | closed |
+| Line and branch coverage | at least 90% | 99.4%, 98.2% | 99.4%, 98.2% | 99.4%, 98.2% | closed |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | closed |
+| Instances changed by the ECO | late change: no frozen cell moved; swap hold: no cell added, removed, moved or resized | | 302 added, 32 spare flops renamed, 0 resized, 0 moved, 878 nets rerouted | 0 added, 0 removed, 0 moved, 0 resized, 76 nets rerouted; base layers kept | closed |
+| Sign-off verdict | SIGNOFF PASS | OPEN on the tool row `routing:top_layer` | OPEN on the same tool row | OPEN on the same tool row | open (tool) |
 
 Figures of earlier runs that no later run repeats:
 
@@ -74,19 +84,25 @@ and space, and both levels' sign-offs run the kit's complete deck (run 10).
 
 Open items:
 
-- `routing`, top layer (tool), in `signoff/pending` for both levels: the
+- `routing`, top layer (tool), in `signoff/pending` for all three levels: the
   sign-off counts the terminals of the 52 signal pads' bond pads, drawn on
   TopMetal2 by the kit, as routing above TopMetal1. It was tried again with
   signoff 1.6d, with the same result. `make top-layer` stands in for it on the
-  same DEF: it names the bond pad under each of the 52 ports and finds no
-  signal wire on TopMetal2. Run 07 gives the report lines.
-- Side by side, the two levels' sign-offs need about 42 GB of memory. On this
-  47 GB machine the first ECO sign-off of run 10 was killed for memory while
-  other work ran, and was started again by hand on the same build. `make
-  signoff` now runs them side by side only with 44 GB available, which makes
-  it about five hours long on a smaller or busier machine.
+  three DEF files: it names the bond pad under each of the 52 ports and finds
+  no signal wire on TopMetal2. Run 07 gives the report lines.
+- The swap hold was signed off on a copy of run 10's build, so its layout
+  starts from run 10's late-change database, and `godavari` and
+  `godavari_eco` were not built again (run 11). `make signoff` now builds and
+  signs off all three levels, but has not yet run from a clean checkout.
+- Two sign-offs side by side need about 42 GB of memory. On this 47 GB
+  machine the first ECO sign-off of run 10 was killed for memory while other
+  work ran, and was started again by hand on the same build. `make signoff`
+  runs two at a time only with 44 GB available, else one after the other.
+  With three levels it is expected to take about five hours with two at a
+  time, from the times of runs 10 and 11.
 
-The 32 registers of the late change sit on spare flops outside the scan chains.
+The 32 registers of the late change and the 4 hold registers of the swap
+hold sit on spare flops outside the scan chains.
 Five mutants survive the bench, each with the reason in run 07: four are
 equivalent at the pins and one shows only with a core period over 20 ns.
 
@@ -102,7 +118,9 @@ The documents in `doc/` describe the design: *Godavari-BRC specification*
 notes* (package, board, test and hand-off views), *Godavari-BRC protocol
 models*, the review table in *Godavari-BRC design review* and *Godavari-BRC
 release notes*. The late change stands in `eco/` as patches, and its
-documents are the patched copies in `build/eco/src/doc`. `runs/` keeps the table of runs and a record
+documents are the patched copies in `build/eco/src/doc`. The swap hold's
+patches in `eco2/` apply after those, and its documents are the copies in
+`build/eco2/src/doc`. `runs/` keeps the table of runs and a record
 of each run that decided something.
 
 The test command, which CI runs through `.ci/run`, is:
@@ -127,11 +145,13 @@ Other targets:
 | `make model` | the Murphi protocol models (outside CI) |
 | `make eco-src`, `make eco-synth`, `make eco-layout` | the late change: the patched copy of the sources, its synthesis, and the ECO on the frozen routed database to GDS |
 | `make eco-equivalence` | the ECO layout's netlist against the changed RTL |
-| `make views` | hand-off views of both layouts: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC (never committed) |
+| `make eco2-src`, `make eco2-synth`, `make spare-budget`, `make eco2-layout` | the swap hold: the patched copy of the sources, its synthesis, the spare cells it takes, and the metal-only ECO on the late change's routed database to GDS |
+| `make eco2-equivalence` | the metal-only ECO's netlist against the swap hold's RTL |
+| `make views` | hand-off views of the three layouts (`make views-eco2` for the swap hold's alone): GDS, LEF, Liberty at three corners, netlists, SPEF and SDC (never committed) |
 | `make strict-antenna` | the kit's antenna deck made strict, on the final GDS (about an hour, outside CI), with `make strict-antenna-bad` |
 | `make fill-rules` | the kit's fill and density rules alone, on a final GDS (about 35 minutes, outside CI), with `make fill-rules-bad` |
 | `make pad-list`, `make pad-list-check` | *Godavari-BRC pad list* from the pad table, and its check |
-| `make signoff` | the whole flow from a clean checkout to GDS, the sign-off of both levels with their records and the kit's complete deck, side by side where memory allows, and the project's own checks (outside CI) |
+| `make signoff` | the whole flow from a clean checkout to GDS, both ECO layouts, the sign-off of the three levels with their records and the kit's complete deck, two at a time where memory allows, and the project's own checks (outside CI) |
 
 `build/` holds every result and may be a link to a cache folder.
 
