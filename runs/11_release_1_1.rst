@@ -161,9 +161,10 @@ What was not checked
 --------------------
 
 * One ``make signoff`` of all three levels from a clean checkout has not run.
-  The new ``make signoff`` target, with both ECO layouts built beside the
-  frozen level's sign-off and the three sign-offs two at a time, was not
-  exercised.
+  Its new step ``make later-layouts`` ran once on this build after the
+  sign-off (36 minutes): it built both ECO layouts again, and the DEF files
+  were byte for byte equal, the GDS files equal but for their date records.
+  The three sign-offs two at a time were not exercised.
 * The other project checks were not run again on this build; their inputs
   for ``godavari`` and ``godavari_eco`` are run 10's.
 * ``make fill-rules`` was not run on the swap hold's GDS; the sign-off's deck
