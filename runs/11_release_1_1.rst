@@ -155,6 +155,7 @@ Check                      Result
 ``top-layer-bad``          fails as it must
 ``make eco2-equivalence``  EQUIVALENT, exit 0 in 21 s
 ``make views-eco2``        13 views, read-back check 15 of 15 (178 s)
+``make strict-antenna``    on the swap hold's GDS: 0 items in 31 rules (3,027 s)
 =========================  ==========================================================
 
 What was not checked
