@@ -155,7 +155,8 @@ After the late change the chip meets them too: setup slack +0.301 ns in
 slow and +0.077 ns at the fast corner, and 0.255 ns of port skew (run 09).
 With the swap hold of release 1.1 the figures are setup slack +0.270 ns in ``func`` and ``bist`` and
 +8.736 ns in ``shift``, hold slack +0.209 ns at the slow and +0.077 ns at the
-fast corner, and 0.256 ns of port skew (run 11).
+fast corner, and 0.256 ns of port skew (run 11). One clean ``make signoff``
+of all three levels (run 12) gave the same figures for each of them.
 
 Reset
 -----
@@ -317,15 +318,15 @@ smallest.
 What was not checked
 --------------------
 
-The chip is not signed off in the strict sense. Run 10, the release 1.0.1
-sign-off of the frozen chip and the late change, and run 11, the sign-off of
-the swap hold, ended open on one item alone: the routing check counts the
-bond pad openings on TopMetal2 as routing. ``make top-layer`` shows that no
+The chip is not signed off in the strict sense. Run 12, one clean ``make
+signoff`` of the frozen chip, the late change and the swap hold, ended open
+on one item alone on each of the three levels, as runs 10 and 11 did: the
+routing check counts the bond pad openings on TopMetal2 as routing. ``make top-layer`` shows that no
 signal wire is on TopMetal2 in any of the three layouts.
 
 The DRC of all three levels ran the kit's complete deck: the main rules, the
 extra rules, the fill rules and the density rules (863 KLayout rules on each
-GDS, runs 10 and 11). It found nothing outside the kit's own cells. Inside them, the 907
+GDS, runs 10 to 12). It found nothing outside the kit's own cells. Inside them, the 907
 markers where a bond pad meets its I/O cell are the kit's and are not counted.
 
 Some checks were left out or cannot see part of the chip:

@@ -24,13 +24,16 @@ of the GDS equal those of the late change's GDS.
    * - Level
      - Sign-off
    * - ``godavari_eco2``
-     - SIGNOFF OPEN on the tool row of the top-layer item alone (run 11);
+     - SIGNOFF OPEN on the tool row of the top-layer item alone (run 12);
        DRC 0 in 863 rules and density, LVS 24 of 24; frozen outline, pins,
        pin order, placement and base layers kept; 0 cells added, removed,
        moved or resized, 76 nets rerouted
 
 The frozen chip and the late change (``godavari`` and ``godavari_eco``) are
-those of release 1.0.1, and their GDS files are unchanged. *Godavari-BRC
+those of release 1.0.1. One ``make signoff`` from a clean checkout built and
+signed off all three levels together (run 12), each with the kit's complete
+deck, and gave the figures of release 1.0.1 for the first two levels and of
+the swap hold's first sign-off (run 11) for the third. *Godavari-BRC
 floorplan*, "Spare cells after the late change", lists the spares that the
 swap hold takes.
 
@@ -42,9 +45,6 @@ Open in release 1.1:
 * The sign-off's top-layer item counts the bond pad terminals on TopMetal2 as
   routing, on all three levels. The project's own check of the same DEF
   files stands in for it.
-* The swap hold was signed off on the layouts of release 1.0.1's run (run
-  11). One ``make signoff`` of all three levels from a clean checkout has not
-  yet run.
 * The hold registers, like those of the late change, are not on the scan
   chains.
 

@@ -153,3 +153,30 @@ decided something.
      - 0
      - 0
      - 69,723 cells; 0 added, removed, moved or resized, 76 nets rerouted
+   * - 12 release 1.1, ``godavari``, one clean ``make signoff`` of all three levels, kit's extra rules on
+     - a1a44e0
+     - GDS, sign-off
+     - 0.695
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - 69,453 cells, die 6,606,956
+   * - 12 release 1.1, ``godavari_eco``, same run
+     - a1a44e0
+     - GDS, sign-off
+     - 0.301
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - 69,723 cells; 302 added, 0 moved
+   * - 12 release 1.1, ``godavari_eco2``, same run
+     - a1a44e0
+     - GDS, sign-off
+     - 0.270
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - 69,723 cells; 0 added, removed, moved or resized, 76 nets rerouted

@@ -14,22 +14,24 @@ frame buffers.
 
 This is release 1.1. It adds `SWAP_HOLD`, a bit per branch that holds the
 bank swap, to the chip after the late change, as a metal-only ECO on that
-layout's routed database: `godavari_eco2`. The three levels end in SIGNOFF
-OPEN on the tool row `routing:top_layer` alone (runs 10 and 11), so none is
-signed off in the strict sense. The row stands in `signoff/pending` with its
+layout's routed database: `godavari_eco2`. One clean `make signoff` built
+and signed off all three levels (run 12, commit a1a44e0), and each ended in
+SIGNOFF OPEN on the tool row `routing:top_layer` alone, so none is signed off
+in the strict sense. The row stands in `signoff/pending` with its
 reason, and the project's own check stands in for it. All three GDS files
 pass the kit's complete DRC deck, its extra rules and its fill and density
 rules included.
 
-The frozen chip, `godavari`, and the chip after the late change,
-`godavari_eco`, went through the sign-off from one clean `make signoff`
-(commit 4ea0848, run 10). The late change, an 8-bit cycle-age count per
-branch, was added as an ECO on the frozen routed database with the spare
-cells that it holds. It keeps the die, pads and SRAMs and moves no cell of
-the frozen database. The swap hold (run 11) was then built on run 10's
-layouts: it reconnects 25 spare cells and a spare buffer and adds, removes,
-moves and resizes no cell, so only metal and vias change. One clean `make
-signoff` of all three levels together has not yet run.
+The frozen chip is `godavari`, and the chip after the late change is
+`godavari_eco`. The late change, an 8-bit cycle-age count per branch, was
+added as an ECO on the frozen routed database with the spare cells that it
+holds. It keeps the die, pads and SRAMs and moves no cell of the frozen
+database. The swap hold, `godavari_eco2`, is built on the late change's
+routed database from the same run: it reconnects 25 spare cells and a spare
+buffer and adds, removes, moves and resizes no cell, so only metal and vias
+change, and its base layers equal the late change's in the GDS. Run 12 took
+160 minutes from an empty `build/` to the last project check, and gave the
+same figures as runs 10 and 11.
 
 ![Layout after the ECO](doc/layout_eco.png)
 
@@ -37,13 +39,12 @@ signoff` of all three levels together has not yet run.
 
 ## Targets and results
 
-Each figure names the run in `runs/` that made it. Run 10 comes from commit
-4ea0848. Its layouts, netlists and timing are byte for byte those of run 09
-(commit f666c8f), since release 1.0.1 changed the fill alone. Run 11 (commit
-cf3d10b) built the swap hold on run 10's late-change layout and signed it
-off.
+Each figure names the run in `runs/` that made it. Run 12 is one clean
+`make signoff` of commit a1a44e0 for all three levels. Its figures equal
+those of run 10 (commit 4ea0848, the frozen chip and the late change) and run
+11 (commit cf3d10b, the swap hold on run 10's late-change layout).
 
-| Target | Specification | `godavari` (run 10) | `godavari_eco` (run 10) | `godavari_eco2` (run 11) | State |
+| Target | Specification | `godavari` (run 12) | `godavari_eco` (run 12) | `godavari_eco2` (run 12) | State |
 |---|---|---|---|---|---|
 | Cells after synthesis | about 55,000 (corrected from 32,000 after the first synthesis) | 55,228 | 55,558 | 55,435 (the layout keeps the late change's 69,723 placed cells) | corrected estimate, see below |
 | `bench_trunk_process_cycles` | at most 800 | 547 | 547 | 547 | closed |
@@ -58,7 +59,7 @@ off.
 | DRC with the kit's extra rules, LVS | 0, clean | 0 in 863 rules and density, 24 of 24 | 0 in 863 rules and density, 24 of 24 | 0 in 863 rules and density, 24 of 24 | closed |
 | DC current density in the grid | within the technology LEF | worst 8% of the Metal1 limit (VDD) | | | closed |
 | Antennas, kit deck made strict, on the GDS | none | 0 items in 31 rules (run 09; fill is tied to no gate) | 0 items in 31 rules (run 09) | 0 items in 31 rules (run 11) | closed |
-| Equivalence and RTL check of the routed netlist | every register | 13,642 registers | 13,674 registers; the team checker also proves it (`make eco-equivalence`, exit 0 in 22 s) | 13,678 registers; the team checker also proves it (`make eco2-equivalence`, exit 0 in 21 s) | closed |
+| Equivalence and RTL check of the routed netlist | every register | 13,642 registers | 13,674 registers; the team checker also proves it (`make eco-equivalence`, exit 0 in 11 s) | 13,678 registers; the team checker also proves it (`make eco2-equivalence`, exit 0 in 13 s) | closed |
 | Line and branch coverage | at least 90% | 99.4%, 98.2% | 99.4%, 98.2% | 99.4%, 98.2% | closed |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | closed |
 | Instances changed by the ECO | late change: no frozen cell moved; swap hold: no cell added, removed, moved or resized | | 302 added, 32 spare flops renamed, 0 resized, 0 moved, 878 nets rerouted | 0 added, 0 removed, 0 moved, 0 resized, 76 nets rerouted; base layers kept | closed |
@@ -87,19 +88,16 @@ Open items:
 - `routing`, top layer (tool), in `signoff/pending` for all three levels: the
   sign-off counts the terminals of the 52 signal pads' bond pads, drawn on
   TopMetal2 by the kit, as routing above TopMetal1. It was tried again with
-  signoff 1.6d, with the same result. `make top-layer` stands in for it on the
-  three DEF files: it names the bond pad under each of the 52 ports and finds
-  no signal wire on TopMetal2. Run 07 gives the report lines.
-- The swap hold was signed off on a copy of run 10's build, so its layout
-  starts from run 10's late-change database, and `godavari` and
-  `godavari_eco` were not built again (run 11). `make signoff` now builds and
-  signs off all three levels, but has not yet run from a clean checkout.
-- Two sign-offs side by side need about 42 GB of memory. On this 47 GB
-  machine the first ECO sign-off of run 10 was killed for memory while other
-  work ran, and was started again by hand on the same build. `make signoff`
-  runs two at a time only with 44 GB available, else one after the other.
-  With three levels it is expected to take about five hours with two at a
-  time, from the times of runs 10 and 11.
+  signoff 1.6d in the clean run 12, with the same result on all three
+  levels. `make top-layer` stands in for it on the three DEF files: it names
+  the bond pad under each of the 52 ports and finds no signal wire on
+  TopMetal2. Runs 07 and 12 give the report lines.
+- Two sign-offs side by side need about 42 GB of memory. On a 47 GB machine
+  the first ECO sign-off of run 10 was killed for memory while other work
+  ran. `make signoff` runs two at a time only with 44 GB available, else one
+  after the other. Run 12 ran two at a time, with only a CI trial beside its
+  first ten minutes, and took 160 minutes; one at a time, its sign-off times
+  add up to about an hour more.
 
 The 32 registers of the late change and the 4 hold registers of the swap
 hold sit on spare flops outside the scan chains.
