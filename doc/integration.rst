@@ -334,8 +334,8 @@ Some checks were left out or cannot see part of the chip:
 * The LEF files of the pads and bond pads have no antenna values, so the
   router's and the sign-off's antenna checks cannot judge their inputs. The
   kit's antenna deck, made strict and run on the final GDS of all three
-  layouts (``make strict-antenna``), found no item in 31 rules (runs 09
-  and 11).
+  layouts (``make strict-antenna``), found no item in 31 rules (runs 09,
+  11 and 12).
 * The output pads' Liberty files limit their load to about 2 pF, below the
   10 pF of the board. Their delay tables reach 30 pF, so the sign-off times
   them at 10 pF from the tables and waives that limit for every output pad.

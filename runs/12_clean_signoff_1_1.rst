@@ -204,6 +204,8 @@ Step                               Result
 ``make eco2-equivalence``          EQUIVALENT, exit 0 in 13 s (the swap hold's routed netlist)
 ``make views``                     13 views of each of the three levels, read-back check 15 of 15
                                    each (74 to 86 s a level)
+``make strict-antenna``            on each of the three final GDS files: 0 items in 31 rules
+                                   (1,726 to 1,742 s each, the three side by side)
 =================================  ===========================================================
 
 What was not checked

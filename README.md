@@ -58,7 +58,7 @@ those of run 10 (commit 4ea0848, the frozen chip and the late change) and run
 | Utilization as the plan counts it | 53% | 53.1% at freeze | | | closed |
 | DRC with the kit's extra rules, LVS | 0, clean | 0 in 863 rules and density, 24 of 24 | 0 in 863 rules and density, 24 of 24 | 0 in 863 rules and density, 24 of 24 | closed |
 | DC current density in the grid | within the technology LEF | worst 8% of the Metal1 limit (VDD) | | | closed |
-| Antennas, kit deck made strict, on the GDS | none | 0 items in 31 rules (run 09; fill is tied to no gate) | 0 items in 31 rules (run 09) | 0 items in 31 rules (run 11) | closed |
+| Antennas, kit deck made strict, on the GDS | none | 0 items in 31 rules (run 12; fill is tied to no gate) | 0 items in 31 rules (run 12) | 0 items in 31 rules (run 12) | closed |
 | Equivalence and RTL check of the routed netlist | every register | 13,642 registers | 13,674 registers; the team checker also proves it (`make eco-equivalence`, exit 0 in 11 s) | 13,678 registers; the team checker also proves it (`make eco2-equivalence`, exit 0 in 13 s) | closed |
 | Line and branch coverage | at least 90% | 99.4%, 98.2% | 99.4%, 98.2% | 99.4%, 98.2% | closed |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | closed |
