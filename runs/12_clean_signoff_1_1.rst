@@ -216,5 +216,7 @@ What was not checked
 * The GDS and DEF files of this run were not compared byte for byte with
   those of runs 10 and 11, which this machine did not hold. The figures, the
   recorded values and the pictures above are equal.
+* ``make fill-rules`` was not run on this build; the sign-off's deck holds
+  the kit's fill and density rules and found nothing.
 * The hold registers and the late change's registers are off the scan
   chains.
