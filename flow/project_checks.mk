@@ -52,7 +52,7 @@ IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --netlist $(CHECKS_NE
 
 .PHONY: project-checks pad-list pad-list-check pad-list-check-bad idle-power-routed top-layer top-layer-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-bad \
   idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
-  swap-visibility swap-visibility-bad strict-antenna strict-antenna-bad fill-rules fill-rules-bad base-layers base-layers-bad
+  swap-visibility swap-visibility-bad strict-antenna strict-antenna-bad fill-rules fill-rules-bad base-layers base-layers-bad def-sums def-sums-bad
 
 # Placed design: constraints, macros and supplies
 check-placed:
@@ -177,6 +177,20 @@ base-layers-bad:
 	@$(call CHECKS_EXPECT_FAIL,$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/compare_base_layers.py $(BASE_LAYERS_BEFORE) $(BASE_LAYERS_BEFORE) \
 	  --bad --threads 2,$(CHECKS_OUT)/base_layers_bad/check.log,base-layers-bad,FAIL, 1 of [0-9]+ base layers differ)
 
+# Final DEF files of the three released levels against the sums of release 1.1
+# (runs/released_def_sums.txt), so that no later change moves a released layout
+DEF_SUMS ?= $(PROJECT_ROOT)/runs/released_def_sums.txt
+DEF_SUMS_ROOT ?= $(PROJECT_ROOT)
+def-sums:
+	@python3 $(PROJECT_ROOT)/scripts/def_sums.py $(DEF_SUMS) --root $(DEF_SUMS_ROOT)
+
+# Expect a copy of the released DEFs with one changed line in the late change's to fail
+def-sums-bad:
+	@rm -rf $(CHECKS_OUT)/def_sums_bad && mkdir -p $(CHECKS_OUT)/def_sums_bad
+	@echo "def-sums-bad: the released DEFs with tests/cases/def_sums_bad.py moving one component of godavari_eco, which must fail"
+	@python3 $(CHECKS_CASES)/def_sums_bad.py $(DEF_SUMS) $(DEF_SUMS_ROOT) $(CHECKS_OUT)/def_sums_bad/root godavari_eco
+	@$(call CHECKS_EXPECT_FAIL,python3 $(PROJECT_ROOT)/scripts/def_sums.py $(DEF_SUMS) --root $(CHECKS_OUT)/def_sums_bad/root,$(CHECKS_OUT)/def_sums_bad/check.log,def-sums-bad,FAIL godavari_eco: .* sum [0-9a-f]+. committed)
+
 # Pad list from the pad table
 # Without PAD_LIST_DEF the positions are worked out as the pad script places the
 # pads. With a floorplan or later DEF they are read from that layout, where every
@@ -212,7 +226,7 @@ pad-list-check-bad:
 # Every project check and every bad input, with a closing count
 CHECKS_ALL ?= pad-list-check pad-list-check-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
   idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
-  swap-visibility swap-visibility-bad top-layer top-layer-bad fill-rules-bad base-layers base-layers-bad
+  swap-visibility swap-visibility-bad top-layer top-layer-bad fill-rules-bad base-layers base-layers-bad def-sums def-sums-bad
 project-checks:
 	@passed=0; failed=0; \
 	for step in $(CHECKS_ALL); do \

@@ -180,3 +180,12 @@ decided something.
      - 0
      - 0
      - 69,723 cells; 0 added, removed, moved or resized, 76 nets rerouted
+   * - 13 reference build of the three released layouts, no sign-off
+     - b556316
+     - GDS (three levels)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - final DEF sums committed, equal to run 12's
