@@ -1,7 +1,7 @@
 # Layout flow from the clock tree to the GDS on the router
 
-BACKEND_CONFIG := $(LAYOUT_ROOT)/flow/config.mk
-config_value = $(shell sed -n 's/^export $(1) = //p' $(BACKEND_CONFIG))
+# A grade's settings include the frozen chip's, so a value set in both comes from the grade's
+config_value = $(firstword $(shell sed -n 's/^export $(1) = //p' $(FLOW_CONFIG) $(LAYOUT_ROOT)/flow/config.mk))
 
 # Bound the skew, which the router's tree builder would otherwise spend on timing.
 # CTS_ARGS replaces the flow's own tree options, so the cluster size and buffer
@@ -48,6 +48,7 @@ finish: drop-stale
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/flow/finish_gds.py $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS) --work $(FINAL_DIR)/work
 
 # Picture of the final layout for the README
+LAYOUT_PICTURE ?= $(LAYOUT_ROOT)/doc/layout.png
 layout-picture:
-	cd $(FINAL_DIR) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(LAYOUT_ROOT)/doc/layout.png \
+	cd $(FINAL_DIR) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(LAYOUT_PICTURE) \
 	  LAYOUT_RESOLUTION=4.0 openroad -exit -threads 4 $(LAYOUT_ROOT)/flow/layout_image.tcl

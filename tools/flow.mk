@@ -15,8 +15,11 @@ FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/godavari/base
 
 # Hand the netlist and SDC to the flow as its synthesis results, so that make never reruns synthesis.
 # The SDC copy in the results folder finds its shared file through GODAVARI_SDC_DIR.
-ORFS = GODAVARI_SDC_DIR=$(LAYOUT_ROOT)/sdc $(MAKE) -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+# A speed grade names its own constraint folder and layout settings.
+FLOW_SDC_DIR ?= $(LAYOUT_ROOT)/sdc
+FLOW_CONFIG ?= $(LAYOUT_ROOT)/flow/config.mk
+ORFS = GODAVARI_SDC_DIR=$(FLOW_SDC_DIR) $(MAKE) -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) \
   PLATFORM_HOME=$(FLOW_HOME)/platforms \
   WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(ROUTER) \
@@ -65,3 +68,17 @@ flow-stub:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
+
+# Worst path of each class of the setup budget on a stage's database, at the slow corner
+PATH_STAGE ?= 3_place
+PATH_TREE_BUILT = $(if $(filter 3_% 2_%,$(PATH_STAGE)),0,1)
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(FLOW_WORK)/timing
+	@LAYOUT_ODB=$(FLOW_RESULTS)/$(PATH_STAGE).odb LAYOUT_SDC=$(FLOW_SDC_DIR)/func.sdc GODAVARI_SDC_DIR=$(FLOW_SDC_DIR) \
+	  CLOCK_TREE_BUILT=$(PATH_TREE_BUILT) PATH_REPORT=$(FLOW_WORK)/timing/$(PATH_STAGE).rpt \
+	  $(ROUTER) -exit -threads 4 $(LAYOUT_ROOT)/flow/path_classes.tcl > $(FLOW_WORK)/timing/$(PATH_STAGE).log 2>&1 || \
+	  { tail -20 $(FLOW_WORK)/timing/$(PATH_STAGE).log; exit 1; }
+	@sed -n '/^class /,$$p' $(FLOW_WORK)/timing/$(PATH_STAGE).log | grep -v '^\['
+	@echo "path-classes: paths in $(FLOW_WORK)/timing/$(PATH_STAGE).rpt"
+

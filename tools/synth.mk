@@ -68,9 +68,10 @@ equivalence-placed: placed-def
 	$(MAKE) equivalence EQ_NETLIST=$(CHECKS_PLACED_NETLIST) EQ_SCAN=1 EQ_DIR=build/checks/eqcheck_placed
 
 # constraints in OpenSTA, one session a mode
+SDC_CHECK_DIR ?= sdc
 sdc-check: $(SYNTH_NETLIST)
 	@for mode in $(SDC_MODES); do \
-	  NETLIST=$(SYNTH_NETLIST) MODE=$$mode sta -no_init -exit scripts/sdc_check.tcl > $(SYNTH_DIR)/sdc_check_$$mode.log 2>&1; \
+	  NETLIST=$(SYNTH_NETLIST) MODE=$$mode SDC_DIR=$(SDC_CHECK_DIR) sta -no_init -exit scripts/sdc_check.tcl > $(SYNTH_DIR)/sdc_check_$$mode.log 2>&1; \
 	  status=$$?; grep '^sdc_check:' $(SYNTH_DIR)/sdc_check_$$mode.log; \
 	  [ $$status -eq 0 ] || exit $$status; \
 	done
