@@ -15,6 +15,7 @@ include flow/eco.mk
 include tools/eco.mk
 include tools/eco2.mk
 include flow/views.mk
+include flow/godavari_125.mk
 
 .PHONY: ci function units early placed-def model signoff clean
 

@@ -15,7 +15,8 @@ read_verilog $netlist
 link_design godavari_chip
 
 puts "sdc_check: $mode mode on $netlist"
-read_sdc sdc/$mode.sdc
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "sdc"}]
+read_sdc $sdc_dir/$mode.sdc
 set failures 0
 
 # check the setup

@@ -4,8 +4,24 @@ if {![info exists godavari_mode] || $godavari_mode ni {func shift bist}} {
   error "set godavari_mode to func, shift or bist before sourcing godavari.tcl"
 }
 
+# Core period in func and bist, and the MDC divider. These are the frozen chip's
+# values; a speed grade sets both before its mode file sources this one.
+if {![info exists godavari_core_period]} {
+  set godavari_core_period 8.5106
+}
+if {![info exists godavari_mdc_divide]} {
+  set godavari_mdc_divide 48
+}
+if {$godavari_mdc_divide % 2 != 0 || $godavari_mdc_divide < 4} {
+  error "godavari_mdc_divide must be even and at least 4, not $godavari_mdc_divide"
+}
+# mdio_master drives mdio at count mdc_fall, where mdc falls, and samples it at
+# count mdc_last, the last core cycle before mdc rises again
+set mdc_fall [expr {$godavari_mdc_divide / 2}]
+set mdc_last [expr {$godavari_mdc_divide - 1}]
+
 # core_clk
-set core_period [expr {$godavari_mode eq "shift" ? 40.0 : 8.5106}]
+set core_period [expr {$godavari_mode eq "shift" ? 40.0 : $godavari_core_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
@@ -18,7 +34,7 @@ if {$godavari_mode ne "shift"} {
 
   # Create mdc on its output port, where the PHY sees it. A generated clock on
   # the divider register's own output stops the tree builder.
-  create_generated_clock -name mdc -source [get_ports core_clk] -divide_by 48 [get_ports mdc]
+  create_generated_clock -name mdc -source [get_ports core_clk] -divide_by $godavari_mdc_divide [get_ports mdc]
   set_clock_uncertainty -setup 0.3 [get_clocks mdc]
   set_clock_uncertainty -hold 0.05 [get_clocks mdc]
 }
@@ -69,25 +85,28 @@ if {$godavari_mode ne "shift"} {
   set_output_delay -clock mdc -min -10.0 [get_ports mdio]
   set_output_delay -clock mdc -max 10.0 [get_ports mdio]
 
-  # mdio_master drives mdio in the core cycle where mdc falls (count 24 of 48),
-  # so the PHY's rising edge comes 24 core cycles after the launch. The next
-  # change follows 24 cycles after that edge, which the hold check takes.
-  set_multicycle_path -setup -start 24 -from [get_clocks core_clk] -to [get_clocks mdc]
-  set_multicycle_path -hold -start 47 -from [get_clocks core_clk] -to [get_clocks mdc]
+  # mdio_master drives mdio in the core cycle where mdc falls (count mdc_fall,
+  # 24 of 48 on the frozen chip), so the PHY's rising edge comes mdc_fall core
+  # cycles after the launch. The next change follows mdc_fall cycles after that
+  # edge, which the hold check takes. The assertions of mdio_master hold the
+  # counts.
+  set_multicycle_path -setup -start $mdc_fall -from [get_clocks core_clk] -to [get_clocks mdc]
+  set_multicycle_path -hold -start $mdc_last -from [get_clocks core_clk] -to [get_clocks mdc]
 
-  # mdio_master samples mdio in the last core cycle before mdc rises (count 47),
-  # so data launched at an mdc rise has 47 core cycles, and the previous sample
-  # lies one core cycle before that rise.
-  set_multicycle_path -setup -end 47 -from [get_clocks mdc] -to [get_clocks core_clk]
-  set_multicycle_path -hold -end 47 -from [get_clocks mdc] -to [get_clocks core_clk]
+  # mdio_master samples mdio in the last core cycle before mdc rises (count
+  # mdc_last, 47 on the frozen chip), so data launched at an mdc rise has
+  # mdc_last core cycles, and the previous sample lies one core cycle before
+  # that rise.
+  set_multicycle_path -setup -end $mdc_last -from [get_clocks mdc] -to [get_clocks core_clk]
+  set_multicycle_path -hold -end $mdc_last -from [get_clocks mdc] -to [get_clocks core_clk]
 }
 
 # crossings between ref_clk and core_clk
 if {$godavari_mode ne "shift"} {
   # The two clocks are asynchronous and every crossing ends in a synchronizer,
   # so each path gets one core period with the tree left out and no hold check.
-  set_max_delay 8.5106 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
-  set_max_delay 8.5106 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ref_clk]
+  set_max_delay $godavari_core_period -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
+  set_max_delay $godavari_core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ref_clk]
   set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ref_clk]
 }
