@@ -2,6 +2,8 @@
 """Copy the frozen sources and apply the late change's patches to the copy."""
 
 import argparse
+import hashlib
+import os
 import json
 import shutil
 import subprocess
@@ -13,11 +15,18 @@ parser.add_argument("--out", required=True)
 parser.add_argument("patches", nargs="*")
 args = parser.parse_args()
 
-# Copy the tracked sources
+# Remember the old copy's dates, so that a file whose content comes out the same
+# keeps its date and make rebuilds nothing from it
 out = Path(args.out)
+previous = {}
 if out.exists():
+    for path in out.rglob("*"):
+        if path.is_file():
+            previous[path.relative_to(out)] = (hashlib.sha256(path.read_bytes()).digest(), path.stat().st_mtime_ns)
     shutil.rmtree(out)
 out.mkdir(parents=True)
+
+# Copy the tracked sources
 tracked = subprocess.run(["git", "ls-files", "rtl", "tb", "doc", "tests", "sdc", "design.json"],
                          check=True, capture_output=True, text=True).stdout.split()
 for name in tracked:
@@ -50,3 +59,15 @@ for key in ("spec", "model"):
         design[key] = prefix + design[key]
 (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 print(f"eco_tree: {out / 'design.json'} names the changed sources")
+
+# Give unchanged files their old dates back
+kept = 0
+for path in out.rglob("*"):
+    name = path.relative_to(out)
+    if path.is_file() and name in previous:
+        digest, mtime = previous[name]
+        if hashlib.sha256(path.read_bytes()).digest() == digest:
+            os.utime(path, ns=(mtime, mtime))
+            kept += 1
+print(f"eco_tree: {kept} files unchanged since the last copy keep their dates")
+
