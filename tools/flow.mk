@@ -72,11 +72,13 @@ clean-flow:
 # Worst path of each class of the setup budget on a stage's database, at the slow corner
 PATH_STAGE ?= 3_place
 PATH_TREE_BUILT = $(if $(filter 3_% 2_%,$(PATH_STAGE)),0,1)
+# The routed stage reads the flow's own extraction
+PATH_SPEF = $(if $(filter 6_final,$(PATH_STAGE)),$(FLOW_RESULTS)/6_final.spef)
 .PHONY: path-classes
 path-classes:
 	@mkdir -p $(FLOW_WORK)/timing
 	@LAYOUT_ODB=$(FLOW_RESULTS)/$(PATH_STAGE).odb LAYOUT_SDC=$(FLOW_SDC_DIR)/func.sdc GODAVARI_SDC_DIR=$(FLOW_SDC_DIR) \
-	  CLOCK_TREE_BUILT=$(PATH_TREE_BUILT) PATH_REPORT=$(FLOW_WORK)/timing/$(PATH_STAGE).rpt \
+	  CLOCK_TREE_BUILT=$(PATH_TREE_BUILT) $(if $(PATH_SPEF),LAYOUT_SPEF=$(PATH_SPEF)) PATH_REPORT=$(FLOW_WORK)/timing/$(PATH_STAGE).rpt \
 	  $(ROUTER) -exit -threads 4 $(LAYOUT_ROOT)/flow/path_classes.tcl > $(FLOW_WORK)/timing/$(PATH_STAGE).log 2>&1 || \
 	  { tail -20 $(FLOW_WORK)/timing/$(PATH_STAGE).log; exit 1; }
 	@sed -n '/^class /,$$p' $(FLOW_WORK)/timing/$(PATH_STAGE).log | grep -v '^\['

@@ -3,10 +3,11 @@
 
 set -u
 root="$(cd "$(dirname "$0")/.." && pwd)"
-out="$root/build/unit_sizes"
+design="${1:-$root/design.json}"
+out="${UNIT_SIZES_OUT:-$root/build/unit_sizes}"
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 mkdir -p "$out"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("'"$root"'/design.json"))["files"]))')
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 # Synthesize each unit at its plan parameters
 for unit in rmii_port byte_fifo mac_rx mac_tx trunk_buffers trunk_engine window_table reg_file \
