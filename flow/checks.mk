@@ -6,8 +6,13 @@ LAYOUT_RESULTS := $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/godavari/base
 PLACED_DEF ?= $(LAYOUT_RESULTS)/3_place.def
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+
+# A level's floorplan DEF, layout settings and bad-input log, for a speed grade's own layout
+UTILIZATION_FLOORPLAN_DEF ?= $(LAYOUT_RESULTS)/2_floorplan.def
+CHECK_FLOORPLAN_CONFIG ?= $(CHECKS_ROOT)/flow/config.mk
+CHECK_FLOORPLAN_BAD_LOG ?= $(CHECKS_ROOT)/build/flow/flipped_macro.log
 CHECK_FLOORPLAN = python3 $(CHECKS_ROOT)/scripts/check_floorplan.py \
-  --config $(CHECKS_ROOT)/flow/config.mk --die-area $(CHECKS_ROOT)/flow/die_area.mk
+  --config $(CHECK_FLOORPLAN_CONFIG) --die-area $(CHECKS_ROOT)/flow/die_area.mk
 
 .PHONY: die-size utilization check-floorplan check-floorplan-bad layout-images early-signoff
 
@@ -16,7 +21,7 @@ die-size:
 	  --lef $(PLATFORM_LEF)/sg13g2_io.lef --lef $(SRAM_LEF) --write $(CHECKS_ROOT)/flow/die_area.mk
 
 utilization:
-	python3 $(CHECKS_ROOT)/scripts/utilization.py $(LAYOUT_RESULTS)/2_floorplan.def $(PLACED_DEF)
+	python3 $(CHECKS_ROOT)/scripts/utilization.py $(UTILIZATION_FLOORPLAN_DEF) $(PLACED_DEF)
 
 check-floorplan:
 	$(CHECK_FLOORPLAN) $(PLACED_DEF)
@@ -24,9 +29,9 @@ check-floorplan:
 # Expect the flipped bank to be caught
 check-floorplan-bad:
 	@echo "check-floorplan-bad: running the check on tests/cases/flipped_macro.def, which must fail"
-	@if $(CHECK_FLOORPLAN) $(CHECKS_ROOT)/tests/cases/flipped_macro.def > $(CHECKS_ROOT)/build/flow/flipped_macro.log; then \
-	  cat $(CHECKS_ROOT)/build/flow/flipped_macro.log; echo "check-floorplan-bad: FAIL, the check passed a flipped bank"; exit 1; fi
-	@grep "FAIL bank_2 orientation" $(CHECKS_ROOT)/build/flow/flipped_macro.log || \
+	@if $(CHECK_FLOORPLAN) $(CHECKS_ROOT)/tests/cases/flipped_macro.def > $(CHECK_FLOORPLAN_BAD_LOG); then \
+	  cat $(CHECK_FLOORPLAN_BAD_LOG); echo "check-floorplan-bad: FAIL, the check passed a flipped bank"; exit 1; fi
+	@grep "FAIL bank_2 orientation" $(CHECK_FLOORPLAN_BAD_LOG) || \
 	  { echo "check-floorplan-bad: FAIL, the check missed the flipped bank"; exit 1; }
 	@echo "check-floorplan-bad: PASS, the flipped bank was caught"
 

@@ -1,13 +1,22 @@
 # Project checks beside the sign-off
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-CHECKS_OUT := $(PROJECT_ROOT)/build/checks
 CHECKS_CASES := $(PROJECT_ROOT)/tests/cases
 CHECKS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CHECKS_RESULTS := $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/godavari/base
+
+# The level under check: its core clock period, sources, layout and output folder.
+# The defaults are the frozen chip's; project-checks-125 gives the 125 MHz grade's.
+CHECKS_OUT ?= $(PROJECT_ROOT)/build/checks
+CHECKS_PERIOD_NS ?= 8.5106
+CHECKS_DESIGN ?= $(PROJECT_ROOT)/design.json
+CHECKS_RTL_DIR ?= $(PROJECT_ROOT)/rtl
+CHECKS_RESULTS ?= $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/godavari/base
+CHECKS_FLOW_CONFIG ?= $(PROJECT_ROOT)/flow/config.mk
+CHECKS_IDLE_LIMIT ?= 16
 
 # Inputs, each replaceable on the command line
+CHECKS_FLOORPLAN_DEF ?= $(CHECKS_RESULTS)/2_floorplan.def
 CHECKS_PLACED_DEF ?= $(CHECKS_RESULTS)/3_place.def
 CHECKS_PLACED_ODB ?= $(CHECKS_RESULTS)/3_place.odb
 CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
@@ -28,9 +37,15 @@ CHECKS_CELL_MODELS = $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
   $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-CHECKS_RTL = $(shell cd $(PROJECT_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CHECKS_BENCH = $(shell cd $(PROJECT_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-CHECKS_BENCH_INC = $(shell cd $(PROJECT_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
+CHECKS_RTL = $(shell cd $(PROJECT_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["files"]))')
+CHECKS_BENCH = $(shell cd $(PROJECT_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["bench"]["files"]))')
+CHECKS_BENCH_INC = $(shell cd $(PROJECT_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["bench"]["inc"]))')
+
+# Fail a check whose input is missing, rather than let it pass or skip
+# $(1) check, $(2) files or folders
+CHECKS_NEED = $(if $(strip $(2)),$(CHECKS_NEED_EACH),$(CHECKS_NEED_NONE))
+CHECKS_NEED_EACH = for input in $(2); do [ -e "$$input" ] || { echo "$(1): FAIL, missing input $$input"; exit 1; }; done
+CHECKS_NEED_NONE = echo "$(1): FAIL, no input given"; exit 1
 
 # Time a step and keep its exit status
 CHECKS_TIMED = start=$$(date +%s); $(1); status=$$?; \
@@ -48,11 +63,13 @@ SCAN_SHIFT = python3 $(PROJECT_ROOT)/scripts/scan_shift.py --chains $(CHECKS_CHA
 CURRENT_DENSITY = openroad -python -exit $(PROJECT_ROOT)/scripts/current_density.py \
   --tech-lef $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(addprefix --lef ,$(CHECKS_LEFS))
 IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --netlist $(CHECKS_NETLIST) --simulate '$(CHECKS_GATE_SIM)' \
-  --liberty $(CHECKS_TYPICAL_LIBS) --sdc $(CHECKS_SDC) $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF))
+  --liberty $(CHECKS_TYPICAL_LIBS) --sdc $(CHECKS_SDC) $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) \
+  --period-ns $(CHECKS_PERIOD_NS) --limit $(CHECKS_IDLE_LIMIT)
 
 .PHONY: project-checks pad-list pad-list-check pad-list-check-bad idle-power-routed top-layer top-layer-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-bad \
   idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
-  swap-visibility swap-visibility-bad strict-antenna strict-antenna-bad fill-rules fill-rules-bad base-layers base-layers-bad def-sums def-sums-bad
+  swap-visibility swap-visibility-bad strict-antenna strict-antenna-bad fill-rules fill-rules-bad base-layers base-layers-bad def-sums def-sums-bad \
+  placed-utilization placed-floorplan placed-floorplan-bad project-checks-125 fill-rules-125 strict-antenna-125
 
 # Placed design: constraints, macros and supplies
 check-placed:
@@ -78,10 +95,12 @@ check-placed-bad:
 
 # Scan shift through the placed netlist
 scan-shift: scan-netlist
+	@$(call CHECKS_NEED,scan-shift,$(CHECKS_CHAINS))
 	@$(call CHECKS_TIMED,$(SCAN_SHIFT) --netlist $(CHECKS_PLACED_NETLIST) --out $(CHECKS_OUT)/scan,scan-shift)
 
 # Expect a chain cut in the middle to be named
 scan-shift-bad: scan-netlist
+	@$(call CHECKS_NEED,scan-shift-bad,$(CHECKS_CHAINS))
 	@mkdir -p $(CHECKS_OUT)/scan_cut
 	@echo "scan-shift-bad: chain 2 cut by tests/cases/cut_scan_chain.py, which must fail"
 	@python3 $(CHECKS_CASES)/cut_scan_chain.py $(CHECKS_PLACED_NETLIST) $(CHECKS_CHAINS) $(CHECKS_OUT)/scan_cut/godavari_cut.v 2
@@ -106,15 +125,18 @@ current-density-bad:
 	@$(call CHECKS_EXPECT_FAIL,$(CURRENT_DENSITY) --def $(PROJECT_ROOT)/tests/fixtures/current_density/grid.def \
 	  --csv $(CHECKS_CASES)/current_density_excess/VDD.current.csv,$(CHECKS_OUT)/current_density_bad/check.log,current-density-bad,FAIL VDD (Metal1 0.44 um wide|Via1 array of 4 cuts))
 
-# Idle power share on the synthesized netlist, from the workload run
+# Idle power share on the synthesized netlist, from the workload run at the level's period
 idle-power:
+	@$(call CHECKS_NEED,idle-power,$(CHECKS_DESIGN) $(CHECKS_NETLIST) $(CHECKS_SDC))
+	@echo "idle-power: $(CHECKS_NETLIST) at $(CHECKS_PERIOD_NS) ns, at most $(CHECKS_IDLE_LIMIT)%"
 	@$(call CHECKS_TIMED,$(IDLE_POWER) --files $(CHECKS_CELL_MODELS) $(addprefix $(PROJECT_ROOT)/,$(CHECKS_BENCH)) \
 	  --incdir $(addprefix $(PROJECT_ROOT)/,$(CHECKS_BENCH_INC)) --top godavari_tb \
-	  --plusargs '+test=workload +period_ns=8.5106' --out $(CHECKS_OUT)/idle_power,idle-power)
+	  --plusargs '+test=workload' --out $(CHECKS_OUT)/idle_power,idle-power)
 
 # Idle power share on the routed netlist, with the sign-off's extracted parasitics
 CHECKS_SIGNOFF_DIR ?= $(PROJECT_ROOT)/build/signoff/godavari
 idle-power-routed:
+	@$(call CHECKS_NEED,idle-power-routed,$(CHECKS_SIGNOFF_DIR)/layout/final.v $(CHECKS_SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef)
 	@mkdir -p $(CHECKS_OUT)/idle_power_routed
 	@python3 $(PROJECT_ROOT)/scripts/logic_netlist.py $(CHECKS_SIGNOFF_DIR)/layout/final.v $(CHECKS_OUT)/idle_power_routed/final_logic.v
 	@$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/project_checks.mk idle-power \
@@ -123,15 +145,17 @@ idle-power-routed:
 
 # Expect a stand-in workload whose idle window is as busy as its full load to fail
 idle-power-bad:
+	@$(call CHECKS_NEED,idle-power-bad,$(CHECKS_NETLIST) $(CHECKS_SDC))
 	@mkdir -p $(CHECKS_OUT)/idle_power_bad
-	@echo "idle-power-bad: the stand-in workload with $$(cat $(CHECKS_CASES)/idle_power_busy_idle.plusargs), which must fail"
+	@echo "idle-power-bad: the stand-in workload on $(CHECKS_NETLIST) at $(CHECKS_PERIOD_NS) ns with $$(cat $(CHECKS_CASES)/idle_power_busy_idle.plusargs), which must fail"
 	@$(call CHECKS_EXPECT_FAIL,$(IDLE_POWER) --files $(CHECKS_CELL_MODELS) $(PROJECT_ROOT)/tests/idle_power_standin_tb.sv --top idle_power_standin_tb \
-	  --plusargs "$$(cat $(CHECKS_CASES)/idle_power_busy_idle.plusargs)" --out $(CHECKS_OUT)/idle_power_bad,$(CHECKS_OUT)/idle_power_bad/check.log,idle-power-bad,standard-cell power in idle is .* over 16%)
+	  --plusargs "$$(cat $(CHECKS_CASES)/idle_power_busy_idle.plusargs)" --out $(CHECKS_OUT)/idle_power_bad,$(CHECKS_OUT)/idle_power_bad/check.log,idle-power-bad,standard-cell power in idle is .* over $(CHECKS_IDLE_LIMIT)%)
 
 # Signal wires below TopMetal2, where the sign-off also counts the bond pads' port shapes
 TOP_LAYER_DEFS ?= $(CHECKS_ROUTED_DEF) $(PROJECT_ROOT)/build/flow/results/final_eco/godavari_chip.def \
   $(PROJECT_ROOT)/build/flow/results/final_eco2/godavari_chip.def
 top-layer:
+	@$(call CHECKS_NEED,top-layer,$(TOP_LAYER_DEFS))
 	@for def in $(TOP_LAYER_DEFS); do python3 $(PROJECT_ROOT)/scripts/check_top_layer.py $$def || exit 1; done
 
 # Expect a net routed on TopMetal2 to be named
@@ -223,6 +247,26 @@ pad-list-check-bad:
 	@$(call CHECKS_EXPECT_FAIL,$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/project_checks.mk pad-list-check \
 	  PAD_LIST_DOC=$(CHECKS_OUT)/pad_list_bad/pad_list.rst CHECKS_OUT=$(CHECKS_OUT)/pad_list_bad,$(CHECKS_OUT)/pad_list_bad/check.log,pad-list-check-bad,^-north +13 +mdc .*30 mA)
 
+# Utilization and floorplan of the level's placed layout, through the floorplan checks
+# with the level's layout settings
+CHECKS_FLOORPLAN = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/checks.mk PLACED_DEF=$(CHECKS_PLACED_DEF) \
+  UTILIZATION_FLOORPLAN_DEF=$(CHECKS_FLOORPLAN_DEF) CHECK_FLOORPLAN_CONFIG=$(CHECKS_FLOW_CONFIG) \
+  CHECK_FLOORPLAN_BAD_LOG=$(CHECKS_OUT)/check_floorplan_bad/check.log
+
+placed-utilization:
+	@$(call CHECKS_NEED,placed-utilization,$(CHECKS_FLOORPLAN_DEF) $(CHECKS_PLACED_DEF))
+	@$(CHECKS_FLOORPLAN) utilization
+
+placed-floorplan:
+	@$(call CHECKS_NEED,placed-floorplan,$(CHECKS_PLACED_DEF) $(CHECKS_FLOW_CONFIG))
+	@$(CHECKS_FLOORPLAN) check-floorplan
+
+# Expect the flipped bank of tests/cases/flipped_macro.def to be caught with the level's settings
+placed-floorplan-bad:
+	@$(call CHECKS_NEED,placed-floorplan-bad,$(CHECKS_FLOW_CONFIG))
+	@mkdir -p $(CHECKS_OUT)/check_floorplan_bad
+	@$(CHECKS_FLOORPLAN) check-floorplan-bad
+
 # Every project check and every bad input, with a closing count
 CHECKS_ALL ?= pad-list-check pad-list-check-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
   idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
@@ -237,5 +281,53 @@ project-checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# 125 MHz grade (level godavari_125): the project checks at its core period of
+# 8.0 ns on its own sources, synthesis and layout, with outputs in its own folder.
+# Its sources come from make g125-src, its netlist from make g125-synth, its layout
+# from the g125 layout targets and its sign-off folder from make signoff-125.
+CHECKS_125 := $(PROJECT_ROOT)/build/godavari_125
+CHECKS_125_RESULTS := $(CHECKS_125)/flow/results/ihp-sg13g2/godavari/base
+CHECKS_125_FINAL := $(CHECKS_125)/flow/results/final
+CHECKS_125_SIGNOFF := $(PROJECT_ROOT)/build/signoff/godavari_125
+CHECKS_125_VARS = CHECKS_OUT=$(CHECKS_125)/checks CHECKS_PERIOD_NS=8.0 CHECKS_IDLE_LIMIT=16 \
+  CHECKS_DESIGN=$(CHECKS_125)/src/design.json CHECKS_RTL_DIR=$(CHECKS_125)/src/rtl \
+  CHECKS_NETLIST=$(CHECKS_125)/synth/godavari_chip.v CHECKS_SDC=$(PROJECT_ROOT)/sdc/godavari_125/func.sdc \
+  CHECKS_RESULTS=$(CHECKS_125_RESULTS) CHECKS_FLOW_CONFIG=$(PROJECT_ROOT)/flow/config_125.mk \
+  CHECKS_ROUTED_DEF=$(CHECKS_125_FINAL)/godavari_chip.def TOP_LAYER_DEFS=$(CHECKS_125_FINAL)/godavari_chip.def \
+  CHECKS_SIGNOFF_DIR=$(CHECKS_125_SIGNOFF) \
+  CHECKS_SWAP_HOLD=1 CHECKS_SWAP_BAD_PATCH=$(CHECKS_CASES)/swap_visibility_hold_ignored.patch \
+  CHECKS_SWAP_BAD_FAULT='swap_visibility: FAIL held request with no frame in process: select 1' \
+  CHECKS_SWAP_BAD_NAME='the swap taken while held'
+
+# The grade's checks with their bad inputs. The routed idle power reads the grade's
+# sign-off folder, so it fails until make signoff-125 has written it.
+CHECKS_125_ALL ?= four-state four-state-netlist four-state-bad idle-power idle-power-routed idle-power-bad \
+  swap-visibility swap-visibility-bad scan-shift scan-shift-bad placed-utilization placed-floorplan placed-floorplan-bad \
+  top-layer top-layer-bad
+project-checks-125:
+	@passed=0; failed=0; \
+	for step in $(CHECKS_125_ALL); do \
+	  echo "project-checks-125: step $$step"; \
+	  if $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/project_checks.mk $$step $(CHECKS_125_VARS); then \
+	    passed=$$((passed+1)); echo "project-checks-125: $$step passed"; \
+	  else failed=$$((failed+1)); echo "project-checks-125: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The grade's final GDS against the kit's fill and density rules alone, and
+# against its antenna deck made strict. Each takes from half an hour to an hour,
+# so project-checks-125 runs neither; their bad inputs, make fill-rules-bad and
+# make strict-antenna-bad, do not depend on the level.
+fill-rules-125:
+	@$(call CHECKS_NEED,fill-rules-125,$(CHECKS_125_FINAL)/godavari_chip.gds)
+	@$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/project_checks.mk fill-rules \
+	  FILL_RULES_GDS=$(CHECKS_125_FINAL)/godavari_chip.gds FILL_RULES_OUT=$(CHECKS_125)/checks/fill_rules
+
+strict-antenna-125:
+	@$(call CHECKS_NEED,strict-antenna-125,$(CHECKS_125_FINAL)/godavari_chip.gds)
+	@$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/project_checks.mk strict-antenna \
+	  STRICT_ANTENNA_GDS=$(CHECKS_125_FINAL)/godavari_chip.gds STRICT_ANTENNA_OUT=$(CHECKS_125)/checks/strict_antenna
 
 include $(PROJECT_ROOT)/tools/project_checks.mk

@@ -49,13 +49,25 @@ class Check:
         return passed
 
 
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    """The settings of a make fragment, with the fragments that it includes read in place"""
+    settings = {} if settings is None else settings
+    here = os.path.dirname(os.path.abspath(path))
     with open(path) as config:
         for line in config:
-            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+            include = re.match(r"\s*(-?)include\s+(.+?)\s*$", line)
+            if include:
+                name = include.group(2).replace("$(dir $(lastword $(MAKEFILE_LIST)))", here + "/")
+                name = name if os.path.isabs(name) else os.path.join(here, name)
+                if "$" in name or not os.path.isfile(name):
+                    if include.group(1):
+                        continue
+                    sys.exit(f"check_floorplan: FAIL, {path} includes {include.group(2)}, which cannot be read")
+                read_settings(name, settings)
+                continue
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*([:?]?)=\s*(.*?)\s*$", line)
+            if match and not (match.group(2) == "?" and match.group(1) in settings):
+                settings[match.group(1)] = match.group(3)
     return settings
 
 
@@ -204,6 +216,12 @@ def main():
     parser.add_argument("--die-area", default=os.path.join(flow, "die_area.mk"), help="the make fragment with DIE_AREA")
     parser.add_argument("--lef", action="append")
     args = parser.parse_args()
+
+    missing = [path for path in [args.def_file, args.config, args.die_area] + (args.lef or default_lefs())
+               if not os.path.isfile(path)]
+    if missing:
+        print(f"check_floorplan: FAIL, missing input {', '.join(missing)}")
+        return 1
 
     check = Check()
     print(f"check_floorplan: reading {args.def_file}")

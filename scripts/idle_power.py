@@ -161,6 +161,8 @@ def main():
     parser.add_argument("--top", required=True, help="the bench's top module")
     parser.add_argument("--instance", default="dut", help="the design's instance in the bench")
     parser.add_argument("--plusargs", default="+test=workload")
+    parser.add_argument("--period-ns", type=float,
+                        help="core clock period of the level, given to the bench as +period_ns and checked in its log")
     parser.add_argument("--simulate", required=True,
                         help="simulator command with {files}, {top}, {dump_top} and {plusargs}")
     parser.add_argument("--liberty", required=True, nargs="+", type=Path, help="Liberty for the power report")
@@ -178,6 +180,12 @@ def main():
         fail("sta is not on PATH")
     args.out.mkdir(parents=True, exist_ok=True)
     plusargs = shlex.split(args.plusargs)
+    if args.period_ns is not None:
+        if args.period_ns <= 0:
+            fail(f"the core clock period {args.period_ns:g} ns is not positive")
+        if any(arg.startswith("+period_ns=") for arg in plusargs):
+            fail("the period is given twice, in --period-ns and in --plusargs")
+        plusargs.append(f"+period_ns={args.period_ns:g}")
 
     # List the sources, with the dump module as a second top
     dump = args.out / "activity_dump.sv"
@@ -199,6 +207,16 @@ def main():
         fail(f"the workload run printed no {', '.join(missing)}, log in {args.out / 'workload.log'}")
     if not any(line.strip() == "BENCH PASS" for line in text.splitlines()):
         fail(f"the workload run on the netlist did not pass, log in {args.out / 'workload.log'}")
+
+    # Require the bench to have run at the level's period, as both benches print it
+    if args.period_ns is not None:
+        periods = {float(value) for value in re.findall(r"core_clk period (\d+(?:\.\d+)?) ns", text)}
+        if not periods:
+            fail(f"the workload run printed no core_clk period, log in {args.out / 'workload.log'}")
+        if any(abs(period - args.period_ns) > 1e-4 for period in periods):
+            fail(f"the workload ran at {', '.join(f'{period:g}' for period in sorted(periods))} ns, "
+                 f"not {args.period_ns:g} ns, log in {args.out / 'workload.log'}")
+        say(f"core_clk period {args.period_ns:g} ns")
     windows = {"full": (figures["full_start_ns"], figures["full_end_ns"]),
                "idle": (figures["idle_start_ns"], figures["idle_end_ns"])}
     for name, (start, end) in windows.items():

@@ -144,10 +144,18 @@ def main():
     parser.add_argument("defs", nargs="+")
     parser.add_argument("--lef", action="append")
     args = parser.parse_args()
+    missing = [path for path in (args.lef or default_lefs()) + args.defs if not os.path.isfile(path)]
+    if missing:
+        print(f"utilization: FAIL, missing input {', '.join(missing)}")
+        return 1
     macros = read_lef(args.lef or default_lefs())
     for path in args.defs:
         print(f"utilization: reading {path}")
-        figures = utilization(read_def(path), macros)
+        try:
+            figures = utilization(read_def(path), macros)
+        except (AttributeError, KeyError, TypeError, ZeroDivisionError) as error:
+            print(f"utilization: FAIL, {path} cannot be counted: {error or type(error).__name__}")
+            return 1
         print(f"  cells {figures['cells']}, area {figures['cell_area']:.1f} um2")
         print(f"  core {figures['core_area']:.1f} um2, {figures['srams']} SRAMs with halos {figures['reserved']:.1f} um2")
         print(f"  utilization {100 * figures['utilization']:.1f} % of the free core area")

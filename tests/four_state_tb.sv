@@ -4,12 +4,12 @@
 
 module four_state_tb;
 
-  localparam realtime CORE_HALF = 8.5106ns / 2;
   localparam realtime REF_HALF = 10ns;
   localparam int RESET_CYCLES = 16;
   localparam int CLEAR_CYCLES = 600;
   localparam int CHECK_CYCLES = 2000;
 
+  real period_ns;
   logic core_clk = 0;
   logic ref_clk = 0;
   logic reset_n = 1;
@@ -27,7 +27,13 @@ module four_state_tb;
 
   godavari_chip dut (.*);
 
-  always #(CORE_HALF) core_clk = ~core_clk;
+  // The core clock of the level under check, from +period_ns
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $fatal(1, "four_state: FAIL, no core clock period: give +period_ns=<ns>");
+    end
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
   always #(REF_HALF) ref_clk = ~ref_clk;
 
   // Gather the control outputs, with the mdio driver enable from its pad
@@ -68,6 +74,7 @@ module four_state_tb;
   initial begin
     // Assert the reset by an edge, since a start at 0 gives no event to the asynchronous resets
     #2 reset_n = 0;
+    $display("four_state: core_clk period %0.4f ns", period_ns);
     $display("four_state: reset for %0d core cycles with every input known", RESET_CYCLES);
     repeat (2) @(posedge core_clk);
     checking = 1;

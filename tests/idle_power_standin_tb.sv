@@ -4,11 +4,11 @@
 
 module idle_power_standin_tb;
 
-  localparam realtime CORE_HALF = 8.5106ns / 2;
   localparam realtime REF_HALF = 10ns;
   localparam int CLEAR_CYCLES = 600;
   localparam int WINDOW_CYCLES = 2000;
 
+  real period_ns;
   logic core_clk = 0;
   logic ref_clk = 0;
   logic reset_n = 1;
@@ -25,7 +25,13 @@ module idle_power_standin_tb;
 
   godavari_chip dut (.*);
 
-  always #(CORE_HALF) core_clk = ~core_clk;
+  // The core clock of the level under check, from +period_ns
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $fatal(1, "stand-in: no core clock period: give +period_ns=<ns>");
+    end
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
   always #(REF_HALF) ref_clk = ~ref_clk;
 
   // Load the chip with the memory BIST and noise on every receive pin
@@ -43,6 +49,7 @@ module idle_power_standin_tb;
     realtime full_start, full_end, idle_start, idle_end;
 
     #2 reset_n = 0;
+    $display("stand-in: core_clk period %0.4f ns", period_ns);
     repeat (16) @(posedge core_clk);
     reset_n = 1;
     repeat (CLEAR_CYCLES) @(posedge core_clk);
