@@ -42,7 +42,8 @@ model:
 # Every check that CI runs, with a closing count
 ci:
 	@passed=0; failed=0; \
-	for step in function synth sdc-check placed-def check-placed equivalence-placed early check-floorplan check-floorplan-bad check-placed-bad; do \
+	for step in function synth sdc-check placed-def check-placed equivalence-placed early check-floorplan check-floorplan-bad check-placed-bad \
+	  eco-src eco2-src g125-bench g125-sdc-check g125-place g125-equivalence-placed g125-early; do \
 	  echo "ci: step $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed+1)); echo "ci: $$step FAILED"; fi; \
@@ -50,18 +51,20 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Full sign-off from a clean checkout, outside CI. The frozen layout goes to GDS
-# first. Its sign-off then runs beside the later layouts: the late change as an
-# ECO on the frozen routed database, and the swap hold as a metal-only ECO on the
-# late change's. The sign-offs of the two ECO levels follow as job slots free up,
-# and the project's own checks close the run. Each sign-off writes its log beside
-# its folder.
+# Full sign-off of the four levels from a clean checkout, outside CI. The frozen
+# layout and the 125 MHz grade's layout go to GDS side by side first. The frozen
+# sign-off then runs beside the later layouts: the late change as an ECO on the
+# frozen routed database, and the swap hold as a metal-only ECO on the late
+# change's. The sign-offs of the two ECO levels and of the grade follow as job
+# slots free up, and the project's own checks of every level close the run. Each
+# sign-off writes its log beside its folder.
 # Two sign-offs side by side peaked at about 42 GB (run 10), so only one runs at a
 # time where less memory is available when the sign-offs start.
 SIGNOFF_ECO_CONFIG := signoff/godavari_eco.toml
 SIGNOFF_ECO2_CONFIG := signoff/godavari_eco2.toml
 SIGNOFF_SIDE_BY_SIDE_GB ?= 44
-signoff:
+.PHONY: frozen-layout
+frozen-layout:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) placed-def
@@ -69,11 +72,19 @@ signoff:
 	$(MAKE) route
 	$(MAKE) finish
 	$(MAKE) layout-picture
+
+signoff:
+	@echo "signoff: layouts started at $$(date -u +%H:%M)"
+	$(MAKE) -j2 frozen-layout g125-layout
+	@echo "signoff: layouts ended at $$(date -u +%H:%M)"
 	status=0; available=$$(awk '/MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
 	if [ $$available -ge $(SIGNOFF_SIDE_BY_SIDE_GB) ]; then jobs=2; else jobs=1; fi; \
 	echo "signoff: $$available GB of memory available, $$jobs job(s) at a time"; \
-	$(MAKE) -k -j$$jobs signoff-frozen signoff-eco signoff-eco2 || status=1; \
+	$(MAKE) -k -j$$jobs signoff-frozen signoff-eco signoff-eco2 signoff-125 || status=1; \
+	echo "signoff: project checks started at $$(date -u +%H:%M)"; \
 	$(MAKE) project-checks || status=1; \
+	$(MAKE) project-checks-125 || status=1; \
+	echo "signoff: ended at $$(date -u +%H:%M)"; \
 	exit $$status
 
 .PHONY: signoff-frozen signoff-eco signoff-eco2 later-layouts

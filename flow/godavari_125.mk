@@ -19,7 +19,7 @@ G125_FLOW_VARS = FLOW_WORK=$(G125_FLOW) NETLIST=$(LAYOUT_ROOT)/$(G125_SYNTH_DIR)
   LAYOUT_PICTURE=$(LAYOUT_ROOT)/doc/layout_125.png
 
 .PHONY: g125-src g125-synth g125-sdc-check g125-paths g125-place g125-cts g125-grt g125-route g125-finish g125-picture \
-  g125-layout g125-early g125-function g125-units g125-equivalence-placed signoff-125
+  g125-layout g125-early g125-bench g125-function g125-units g125-equivalence-placed signoff-125
 
 # The frozen sources with the late change's, the swap hold's and the grade's
 # patches, built again only when their content changed
@@ -67,6 +67,10 @@ g125-layout: g125-finish
 g125-function: g125-src
 	signoff run $(G125_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_125
 
+# Lock, design and bench checks of the sign-off on the grade's sources, for CI
+g125-bench: g125-src
+	signoff run $(G125_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_125
+
 # Unit testbenches on the grade's sources
 g125-units: g125-src
 	cd $(G125_SRC) && tests/unit/run_units.sh
@@ -82,6 +86,6 @@ g125-equivalence-placed: g125-place
 	$(MAKE) equivalence EQ_NETLIST=$(G125_DIR)/checks/scan/godavari_125_placed.v EQ_SCAN=1 \
 	  EQ_DIR=$(G125_DIR)/checks/eqcheck_placed EQ_STAGES=$(G125_SYNTH_DIR)/stages RTL_FILES="$(G125_RTL_FILES)"
 
-# Sign-off of the grade alone, with --record
-signoff-125: g125-layout
+# Sign-off of the grade alone, with --record, on the layout that make g125-layout built
+signoff-125:
 	@$(call SIGNOFF_RUN,$(G125_CONFIG),godavari_125)

@@ -48,19 +48,28 @@ VIEWS_STEPS = views-inputs views-gds views-layout views-modes views-model-sdc \
 
 .PHONY: views views-one views-inputs views-gds views-model-sdc views-check views-check-bad views-readme
 
-# Views of the frozen chip, of the chip after the late change and of the chip
-# with the swap hold
+# Views of the frozen chip, of the chip after the late change, of the chip
+# with the swap hold and of the 125 MHz grade
 VIEWS_ECO_RESULTS = $(VIEWS_ROOT)/build/flow/results/ihp-sg13g2/godavari/eco
 VIEWS_ECO_FINAL = $(VIEWS_ROOT)/build/flow/results/final_eco
 VIEWS_ECO2_RESULTS = $(VIEWS_ROOT)/build/flow/results/ihp-sg13g2/godavari/eco2
 VIEWS_ECO2_FINAL = $(VIEWS_ROOT)/build/flow/results/final_eco2
-.PHONY: views-eco2
+VIEWS_125_RESULTS = $(VIEWS_ROOT)/build/godavari_125/flow/results/ihp-sg13g2/godavari/base
+VIEWS_125_FINAL = $(VIEWS_ROOT)/build/godavari_125/flow/results/final
+.PHONY: views-eco2 views-125
 views:
 	$(MAKE) views-one
 	$(MAKE) views-one VIEWS_NAME=godavari_eco VIEWS_ODB=$(VIEWS_ECO_RESULTS)/6_final.odb \
 	  VIEWS_SDC=$(VIEWS_ECO_RESULTS)/6_1_fill.sdc VIEWS_DEF=$(VIEWS_ECO_FINAL)/godavari_chip.def \
 	  VIEWS_GDS=$(VIEWS_ECO_FINAL)/godavari_chip.gds
 	$(MAKE) views-eco2
+	$(MAKE) views-125
+
+# The 125 MHz grade, with its own constraints in each mode
+views-125:
+	$(MAKE) views-one VIEWS_NAME=godavari_125 VIEWS_ODB=$(VIEWS_125_RESULTS)/6_final.odb \
+	  VIEWS_SDC=$(VIEWS_125_RESULTS)/6_final.sdc VIEWS_DEF=$(VIEWS_125_FINAL)/godavari_chip.def \
+	  VIEWS_GDS=$(VIEWS_125_FINAL)/godavari_chip.gds VIEWS_SDC_DIR=$(VIEWS_ROOT)/sdc/godavari_125
 
 views-eco2:
 	$(MAKE) views-one VIEWS_NAME=godavari_eco2 VIEWS_ODB=$(VIEWS_ECO2_RESULTS)/6_final.odb \
