@@ -286,7 +286,46 @@ In release 1.0, bit 2 of ``BRANCH_CONTROL`` is ignored when written and reads
 0. From release 1.1 every write of byte 0 sets ``CYCLE_ENABLE``,
 ``SOFTWARE_RESET`` and ``SWAP_HOLD`` together, so your software must write
 bit 2 as 0 unless it wants to hold the swap. The hold registers sit on spare
-flops outside the scan chains, as the late change's registers do.
+flops outside the scan chains, as the late change's registers do. The 125 MHz
+grade has both registers as ordinary logic, on the scan chains.
+
+125 MHz grade
+-------------
+
+The 125 MHz grade, ``godavari_125``, is pin-compatible with the 117.5 MHz
+chip. It comes in the same 72-pin QFN, on the same die, with the same pad
+ring, pad order and bond pads, so the package, the bonding and the board
+footprint are unchanged. It has the function of release 1.1. A board sees two
+differences:
+
+==============  ===================================  ===================================
+Pin             117.5 MHz chip                       125 MHz grade
+==============  ===================================  ===================================
+``core_clk``    117.5 MHz (8.5106 ns)                125 MHz (8.0 ns)
+``mdc``         ``core_clk`` / 48, 2.45 MHz,         ``core_clk`` / 52, 2.40 MHz,
+                408.51 ns, high for 24 core cycles   416.0 ns, high for 26 core cycles
+==============  ===================================  ===================================
+
+At 125 MHz a divider of 48 would give an MDC period of 384 ns, under the
+400 ns minimum of IEEE 802.3 clause 22, so the grade divides by 52. The MDIO
+budgets at the ``mdc`` pin are unchanged. ``ref_clk``, the RMII and SYNC
+budgets, scan shift at 25 MHz, the supplies and the board loads are those of
+the 117.5 MHz chip. The memory BIST takes the same 5,133 core cycles, 41 us at
+125 MHz. *Godavari-BRC 125 MHz grade* describes the grade, and its sign-off
+figures are below.
+
+=======================================  =============================  ======
+Figure                                   Value                          Source
+=======================================  =============================  ======
+setup slack, slow corner                 +0.173 ns ``func``,            run 15
+                                         +8.370 ns ``shift``,
+                                         +0.173 ns ``bist``
+hold slack, slow corner                  +0.187 ns                      run 15
+hold slack, fast corner                  +0.070 ns                      run 15
+skew of the ``ref_clk`` port registers   0.325 ns, limit 0.6 ns         run 15
+static drop, worst rail                  1.39 mV, 0.12%                 run 15
+power on the workload, typical corner    14.17 mW                       run 15
+=======================================  =============================  ======
 
 Hand-off views
 --------------

@@ -1,6 +1,38 @@
 Godavari-BRC release notes
 ==========================
 
+Release 1.2 (in work)
+---------------------
+
+Release 1.2 adds a second speed grade, ``godavari_125``, with the core at
+125 MHz (8.0 ns). It is pin-compatible with the 117.5 MHz chip: the same
+package, die, pad ring, pad order and bond pads, and the function of
+release 1.1. It is a full-mask layout of its own, in which ``CYCLE_AGE`` and
+``SWAP_HOLD`` are ordinary logic and every register is on the scan chains.
+MDC runs at ``core_clk`` / 52 (416 ns), because a divider of 48 would give
+384 ns, under the 400 ns minimum of IEEE 802.3 clause 22.
+*Godavari-BRC 125 MHz grade* describes the grade, and *Godavari-BRC
+integration notes*, "125 MHz grade", what a board sees differently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+   * - ``godavari_125``
+     - first sign-off of the grade alone (runs 15 and 16): every timing,
+       layout and deck check passes at 8.0 ns, setup +0.173 ns and hold
+       +0.070 ns; DRC 0 with the kit's extra rules and density, LVS 24 of
+       24; open on the top-layer tool row and on two runs of the locked
+       bench that fail at exactly 8.0 ns, with the gate simulation, coverage
+       and mutant checks that need them
+
+The released levels ``godavari``, ``godavari_eco`` and ``godavari_eco2`` are
+those of release 1.1. Their layouts were rebuilt without sign-off after the
+grade's changes to shared files, and their final DEF files equal the sums
+committed from release 1.1 (runs 13 and 15). The release run, one clean
+``make signoff`` of all four levels, has not been made yet.
+
 Release 1.1
 -----------
 

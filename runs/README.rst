@@ -189,3 +189,30 @@ decided something.
      - 
      - 
      - final DEF sums committed, equal to run 12's
+   * - 14 trial layout of the 125 MHz grade, placed (ideal clocks)
+     - 057638e
+     - placement
+     - -0.192
+     - 
+     - 
+     - 
+     - 
+     - 2,219,993 design area, 65%
+   * - 14 trial layout of the 125 MHz grade, routed (flow extraction)
+     - 057638e
+     - GDS
+     - 0.256
+     - 0
+     - 
+     - 
+     - 0
+     - 55,713 cells after synthesis
+   * - 15 first sign-off of ``godavari_125`` at 8.0 ns
+     - efb3977
+     - GDS, sign-off
+     - 0.173
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - 52,023 logic cells, 65.2%; released DEF sums equal

@@ -19,6 +19,26 @@ godavari,setup_slack_ns,0.694584
 godavari,synth_cells,55228
 godavari,timed_endpoints,120694
 godavari,wire_length_um,5.2699e+06
+godavari_125,bench_cycles,195279
+godavari_125,bench_full_end_ns,1.43631e+06
+godavari_125,bench_full_start_ns,181753
+godavari_125,bench_idle_end_ns,1.51709e+06
+godavari_125,bench_idle_start_ns,1.47709e+06
+godavari_125,bench_trunk_process_cycles,548
+godavari_125,cell_area_um2,1.42281e+06
+godavari_125,core_area_um2,3.4027e+06
+godavari_125,die_area_um2,6.60696e+06
+godavari_125,excepted_endpoints,22198
+godavari_125,exceptions,18
+godavari_125,hold_slack_ns,0.07036
+godavari_125,max_delays_ns,28
+godavari_125,multicycles,128
+godavari_125,period_ns,8
+godavari_125,power_mw,14.1688
+godavari_125,setup_slack_ns,0.173262
+godavari_125,synth_cells,55683
+godavari_125,timed_endpoints,121057
+godavari_125,wire_length_um,5.19281e+06
 godavari_eco,bench_cycles,183792
 godavari_eco,bench_full_end_ns,1.43805e+06
 godavari_eco,bench_full_start_ns,181893

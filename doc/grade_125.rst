@@ -1,0 +1,231 @@
+Godavari-BRC 125 MHz grade
+==========================
+
+The 125 MHz grade, level ``godavari_125``, runs the core of Godavari-BRC at
+8.0 ns in the same 72-pin QFN, on the same 2,570.40 um square die, with the
+same pad ring and pad order and the same ten SRAM sites and orientations. It
+is a full-mask layout of its own, not an ECO, and it carries the function of
+release 1.1: the late change's ``CYCLE_AGE`` and the swap hold's
+``SWAP_HOLD`` are ordinary RTL in it, and every register is on the scan
+chains. A board that takes the 117.5 MHz chip takes this grade unchanged
+apart from the faster core clock, and *Godavari-BRC integration notes* gives
+what it sees differently.
+
+Sources
+-------
+
+The grade builds from a copy of the frozen sources with three sets of
+patches applied in order: the late change's (``eco/``), the swap hold's
+(``eco2/``) and the grade's own (``grade_125/``). ``make g125-src`` writes the
+copy to ``build/godavari_125/src``. The patch step stops at any hunk that does
+not apply exactly, so no file or hunk that the ECO patches touch is changed in
+the frozen sources.
+
+=====================  ========================================================
+Patch                  Change
+=====================  ========================================================
+``rtl.patch``          ``mdio_master`` divides by 52, with an assertion on its
+                       counts
+``bench.patch``        the MDC divider that the PHY model expects (52, high for
+                       26 cycles) and the SYNC period of the swap hold's run
+                       (850 ``ref_clk`` cycles)
+``design.patch``       ``core_clk`` at 8.0 ns in the design description, and
+                       the grade's layout settings and constraints
+``docs.patch``         the specification and the interface at 8.0 ns
+``units.patch``        the ``mdio_master`` unit test at 8.0 ns and 26 cycles
+=====================  ========================================================
+
+The bench patch changes no other line and weakens no check. In the
+swap hold's run, SYNC is calibrated against ``core_clk`` once, so its period
+must be a whole number of both clocks: 850 ``ref_clk`` cycles are 17,000 ns,
+exactly 2,125 core cycles at 8.0 ns, where the released levels' 851 cycles
+would move the phase by 4 ns from one SYNC edge to the next.
+
+Clocks
+------
+
+==========================  =================  ==================  ==========================================
+Clock                       ``godavari``       ``godavari_125``    Notes
+==========================  =================  ==================  ==========================================
+``core_clk``, func and bist 8.5106 ns          8.0 ns
+``core_clk``, shift         40 ns              40 ns
+``ref_clk``                 20 ns              20 ns               RMII and DC units unchanged
+``mdc``                     core / 48,         core / 52,          IEEE 802.3 clause 22 sets a minimum MDC
+                            408.51 ns          416.0 ns            period of 400 ns
+==========================  =================  ==================  ==========================================
+
+At 125 MHz a divider of 48 would give an MDC period of 384 ns, under the
+clause 22 minimum, so ``mdio_master`` counts 52 core cycles: ``mdc`` is high
+in counts 0 to 25 and low in counts 26 to 51. ``mdio`` is driven in the core
+cycle where ``mdc`` falls (count 26) and sampled in the last core cycle before
+it rises (count 51). The constraints' multicycle paths between ``core_clk``
+and ``mdc`` take 26 and 51 in place of 24 and 47, and the assertion in
+``mdio_master`` holds those counts in every bench run.
+
+The grade's constraints are the frozen chip's SDC files with the core period
+and the MDC divider given as values. ``sdc/godavari_125/`` sets 8.0 ns and 52
+and reads the frozen mode files, which keep 8.5106 ns and 48 when read alone.
+The crossings between ``ref_clk`` and ``core_clk`` are bounded at 8.0 ns.
+Uncertainty, OCV, corners, port budgets and board loads are those of the
+frozen chip.
+
+RTL changes
+-----------
+
+The divider is the grade's only RTL change. The trial layout (run 14) placed
+the grade with the frozen chip's floorplan and settings and met the period
+without a change to the logic. The worst placed path missed 8.0 ns by
+0.192 ns, 2.4% of the period, and every class was positive once the clock
+tree was built. Every figure that the specification counts in core cycles
+therefore holds as it is: trunk processing (548 cycles in the bench, at most
+800), the swap within 6 cycles, and window translation in one.
+
+Setup budget at 8.0 ns
+----------------------
+
+Slack of the worst path of each class at the slow corner in ``func``, with
+scan flops, clock gates, 5% OCV and 0.3 ns of setup uncertainty. The routed
+column reads the flow's own extraction (run 14); the sign-off figure is the
+worst of every mode and corner (run 15).
+
+=================================  =======================  ==========  ==========
+Class                              Budget                   Placed      Routed
+=================================  =======================  ==========  ==========
+SRAM capture, image banks          about 0.5 ns             +0.515 ns   +0.409 ns
+SRAM capture, trunk buffers        about 0.5 ns             +0.611 ns   +0.449 ns
+Register read                      about +0.2 ns            -0.089 ns   +0.436 ns
+Window translation                 one cycle                -0.044 ns   +0.362 ns
+Bank address and control           buffered channels        +1.687 ns   +1.583 ns
+Swap path with the hold gate       within 6 cycles          +4.171 ns   +4.339 ns
+``CYCLE_AGE`` count                with ``swap_ctrl``       +2.923 ns   +2.586 ns
+MDIO                               26 and 51 cycles         +3.140 ns   +2.109 ns
+Any ``core_clk`` path                                       -0.192 ns   +0.256 ns
+=================================  =======================  ==========  ==========
+
+The sign-off (run 15) met every mode at every corner. Its worst setup path is
+a register read, from the trunk engine's register address to the register
+file's read data, with +0.173 ns at the slow corner, close to the budget's
+estimate of +0.18 ns.
+
+=============================================  ==================  ==================
+Figure                                         Target              Run 15
+=============================================  ==================  ==================
+setup slack, slow corner, ``func`` / ``bist``  at least 0          +0.173 / +0.173 ns
+setup slack, slow corner, ``shift``            at least 0          +8.370 ns
+hold slack, slow corner (``func``, ``shift``)  at least 0          +0.249, +0.187 ns
+hold slack, fast corner, every mode            at least 0          +0.070 ns
+port skew of the ``ref_clk`` port registers    at most 0.6 ns      0.325 ns
+static IR drop, worst rail                     at most 3%          0.12% (1.39 mV)
+power on the workload, typical corner          about 14.2 mW       14.17 mW
+trunk processing                               at most 800 cycles  548 cycles
+DRC with the kit's extra rules and density     0                   0
+LVS                                            clean               24 of 24
+=============================================  ==================  ==================
+
+Size
+----
+
+The grade synthesizes to 55,713 cells with 13,678 registers (52,022 without
+buffers and ties), against 55,435 for the swap hold's RTL at 8.51 ns. Each part
+synthesized alone, as ``tools/unit_sizes.sh`` measures it (the window table and
+the register file at their module default of 24 windows):
+
+=================================================  ==========
+Part                                               Cells
+=================================================  ==========
+window table (24 windows)                          12,856
+four DC units                                      12,752
+five ports with FIFOs and MACs                     11,055
+four branch engines                                5,428
+trunk engine and buffer control                    7,949
+bank ports, swap control, register file            8,465
+BIST and memory clear, MDIO                        837
+=================================================  ==========
+
+Floorplan and clock tree
+------------------------
+
+The floorplan, pad ring, SRAM sites and orientations, power grid, placement
+density and clock tree settings are the frozen chip's. No report of the grade
+gave a reason to move an SRAM. The clock tree keeps leaf clusters of 8 sinks,
+160 um between buffers and a skew bound of 0.25 ns. In the worst SRAM
+capture the macro's clock pin sees 4.22 ns of late latency and its capture
+flop 3.52 ns of early latency, with 0.57 ns of common path credited back, and
+the path keeps 0.4 ns. Design area rose from 2,180,733 um2 (64%) to
+2,220,010 um2 (65%) for the registers of the two changes and the repair of the
+faster clock. The spare cells follow the frozen chip's plan: 517 cells, 52 of
+them flops, in the four bank channels and beside the register read mux, so the
+grade can take metal-only ECOs as the frozen chip does.
+
+Scan
+----
+
+Every register is a scan flop: 13,678 flops, the 32 ``CYCLE_AGE`` bits and the
+4 ``SWAP_HOLD`` bits among them, on the four chains of the frozen chip with
+3,419, 3,420, 3,419 and 3,420 flops and one lockup latch each. Shift runs at
+25 MHz as before. ``make project-checks-125`` shifts a pattern through every
+chain of the placed netlist.
+
+Bench at 8.0 ns
+---------------
+
+The sign-off runs the grade's bench with ``+period_ns=8``. Two runs of the
+locked bench fail at exactly 8.0 ns for reasons in the bench, which the
+grade's bench patch may not change, and both stand in ``tb/pending``:
+
+- ``test=mdio``: the MDIO PHY model counts an ``mdc`` interval as
+  ``int'(dt / core_period + 0.5)``. The cast rounds as well, so an interval of
+  exactly 26 core cycles reads as 27. The chip's ``mdc`` edges in the same log
+  are 208 ns apart. At 8.5106 ns the bench's half period is cut to 4.255 ns,
+  every interval is slightly short, and the count comes out right.
+- ``test=swap``: the late change's cycle-age checks set ``TIMEOUT`` to 14
+  units of 128 core cycles, 14.34 us at 8.0 ns against 15.25 us at
+  8.5106 ns. The ring model finds no room for branch 0's return before the
+  timeout and withholds it, and the run ends at its watchdog.
+
+Coverage and mutants need every run to pass, so neither gives a figure for the
+grade. A probe on a scratch copy of the
+grade's sources, with the model's count taken as ``int'(dt / core_period)``
+and ``TIMEOUT`` set to 15 units (15.36 us), passed all twelve runs at 8.0 ns
+on the grade's RTL. The probe is recorded in run 14 and changes nothing in the
+repository, where the bench stays as locked.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Item
+     - Finding and fix
+     - Covered by
+   * - DR-20
+     - The swap hold's run calibrates SYNC against ``core_clk`` once, and its
+       851-cycle SYNC period is a whole number of core cycles only at 8.51 ns.
+       The grade's bench patch sets 850 ``ref_clk`` cycles, 2,125 core cycles
+       at 8.0 ns; the released levels keep 851.
+     - bench ``swap_hold`` at 8.0 ns in the sign-off (run 15) and on both
+       netlists in gate simulation; the bench patch's changed lines are listed
+       in run 14
+   * - DR-21
+     - The released layouts had no reference, and a line added to a file
+       that an ECO patch touches stops their builds. The release 1.1 commit
+       was built before any shared file changed, and the sums of its three
+       final DEFs are committed; the grade touches no file or hunk of the ECO
+       patches and keeps its changes in its own patches.
+     - ``make def-sums`` and ``make def-sums-bad`` (run 13, and the rebuild of
+       run 15); ``eco-src`` and ``eco2-src`` in CI
+   * - DR-22
+     - Four sign-offs do not fit in one six-hour stretch with the grade's own
+       builds. The grade's layout is built beside the frozen flow, the grade
+       alone is signed off while it is closed, and the released layouts are
+       rebuilt without sign-off and held to their DEF sums.
+     - ``make signoff`` (both layouts side by side, then four sign-offs);
+       run 15 signed off the grade alone and rebuilt the released layouts
+   * - DR-23
+     - The project's own checks were pinned to 117.5 MHz and to the released
+       swap control. Each check now takes its level's period and sources, and
+       the swap visibility bench drives ``swap_hold`` and checks held swaps.
+     - ``make project-checks-125`` at 8.0 ns, each check with its bad input
+       (run 15)

@@ -17,7 +17,7 @@ bank swap, to the chip after the late change, as a metal-only ECO on that
 layout's routed database: `godavari_eco2`. One clean `make signoff` built
 and signed off all three levels (run 12, commit a1a44e0), and each ended in
 SIGNOFF OPEN on the tool row `routing:top_layer` alone, so none is signed off
-in the strict sense. The row stands in `signoff/pending` with its
+in the strict sense. The row stands in `tb/pending` with its
 reason, and the project's own check stands in for it. All three GDS files
 pass the kit's complete DRC deck, its extra rules and its fill and density
 rules included.
@@ -36,6 +36,19 @@ same figures as runs 10 and 11.
 ![Layout after the ECO](doc/layout_eco.png)
 
 ![Layout with the swap hold](doc/layout_eco2.png)
+
+Release 1.2, in work, adds a second speed grade, `godavari_125`: the core at
+125 MHz (8.0 ns) in the same package, on the same die with the same pad ring
+and pad order, as a full-mask layout of its own with release 1.1's function.
+`CYCLE_AGE` and `SWAP_HOLD` are ordinary RTL in it and every register is on
+the scan chains. MDC divides the core clock by 52 (416 ns), since a divider of
+48 would give 384 ns, under the 400 ns minimum of IEEE 802.3 clause 22. The
+grade met 8.0 ns with the frozen chip's floorplan and settings and no other
+RTL change (run 14), and its first sign-off (run 15) is below. *Godavari-BRC
+125 MHz grade* describes it. The four-level release run of `make signoff` has
+not been made yet.
+
+![Layout of the 125 MHz grade](doc/layout_125.png)
 
 ## Targets and results
 
@@ -65,12 +78,41 @@ those of run 10 (commit 4ea0848, the frozen chip and the late change) and run
 | Instances changed by the ECO | late change: no frozen cell moved; swap hold: no cell added, removed, moved or resized | | 302 added, 32 spare flops renamed, 0 resized, 0 moved, 878 nets rerouted | 0 added, 0 removed, 0 moved, 0 resized, 76 nets rerouted; base layers kept | closed |
 | Sign-off verdict | SIGNOFF PASS | OPEN on the tool row `routing:top_layer` | OPEN on the same tool row | OPEN on the same tool row | open (tool) |
 
+The 125 MHz grade, `godavari_125`, signed off alone (runs 15 and 16, commit
+6b093c7 and its successor with the same sources), every figure at 8.0 ns:
+
+| Target | Specification | `godavari_125` | Run | State |
+|---|---|---|---|---|
+| Core clock, MDC | 8.0 ns; MDC at least 400 ns | 8.0 ns; `core_clk` / 52, 416.0 ns | 14 | closed |
+| Cells after synthesis | about 56,000 | 55,683 (52,023 logic cells); 13,678 registers, all on the scan chains | 15 | closed |
+| `bench_trunk_process_cycles` | at most 800 | 548 | 15 | closed |
+| Setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.173 / +8.370 / +0.173 ns | 15 | closed |
+| Hold WNS, slow / fast corner, every mode | at least 0 | +0.187 / +0.070 ns | 15 | closed |
+| Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.325 ns | 15 | closed |
+| Static IR drop | at most 3% | 0.12% (1.39 mV) | 15 | closed |
+| Power on the workload, typical corner | about 14.2 mW | 14.17 mW | 15 | figure |
+| Die area (`die_area_um2`) | at most 6,607,000 | 6,606,956 | 15 | closed |
+| Utilization | rises only by the new cells and the faster clock's repair | 65.2% of the core (frozen chip 64%) | 15 | closed |
+| DRC with the kit's extra rules, LVS | 0, clean | 0 with density, 24 of 24 | 15 | closed |
+| Equivalence and RTL check of the routed netlist | every register | passed (`equiv` 6 of 6, `rtl` 6 of 6) | 15 | closed |
+| Bench at 8.0 ns | every run passes | 14 of 16 items; `test=mdio` and `test=swap` fail in the locked bench | 15 | open, in `tb/pending` |
+| Coverage, mutants | at least 90%; 26 of 30 and 14 of 20 | not measured: both need every bench run to pass | 15 | open, in `tb/pending` |
+| Gate simulation | every run on both netlists | 20 of 24; the same two runs fail on both netlists | 15 | open, in `tb/pending` |
+| Sign-off verdict | SIGNOFF PASS | OPEN on the tool row and the bench rows of `tb/pending` | 16 | open |
+
+Two runs of the locked bench fail at exactly 8.0 ns for reasons in the bench,
+which the grade's bench patch may not change: the MDIO PHY model counts an
+interval of exactly 26 core cycles as 27, and the late change's cycle-age
+checks set a `TIMEOUT` in core cycles that leaves the ring model no room for
+its return at 8.0 ns. *Godavari-BRC 125 MHz grade*, "Bench at 8.0 ns", gives
+both causes.
+
 Figures of earlier runs that no later run repeats:
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Cells, first synthesis (24 windows) | about 32,000 as first planned | 59,644 | 01, 0a757cd | led to 16 windows and the corrected size |
-| CI time | at most 180 min, aim 20 | 9 min on a clean clone with an empty HOME, 10 of 10 steps passed | CI trial, d54bd9f | closed |
+| CI time | at most 180 min, aim 20 | 18 min on a clean clone with an empty HOME, 17 of 17 steps passed | CI trial, 6b093c7 | closed |
 
 The plan's size of 32,000 cells was an estimate. The first synthesis counted
 about 530 cells a window where 330 were planned, so `WINDOWS` went to its
@@ -85,7 +127,7 @@ and space, and both levels' sign-offs run the kit's complete deck (run 10).
 
 Open items:
 
-- `routing`, top layer (tool), in `signoff/pending` for all three levels: the
+- `routing`, top layer (tool), in `tb/pending` for all four levels: the
   sign-off counts the terminals of the 52 signal pads' bond pads, drawn on
   TopMetal2 by the kit, as routing above TopMetal1. It was tried again with
   signoff 1.6d in the clean run 12, with the same result on all three
@@ -99,8 +141,9 @@ Open items:
   first ten minutes, and took 160 minutes; one at a time, its sign-off times
   add up to about an hour more.
 
-The 32 registers of the late change and the 4 hold registers of the swap
-hold sit on spare flops outside the scan chains.
+On the released levels the 32 registers of the late change and the 4 hold
+registers of the swap hold sit on spare flops outside the scan chains. The
+125 MHz grade has them on the chains.
 Five mutants survive the bench, each with the reason in run 07: four are
 equivalent at the pins and one shows only with a core period over 20 ns.
 
@@ -118,8 +161,10 @@ models*, the review table in *Godavari-BRC design review* and *Godavari-BRC
 release notes*. The late change stands in `eco/` as patches, and its
 documents are the patched copies in `build/eco/src/doc`. The swap hold's
 patches in `eco2/` apply after those, and its documents are the copies in
-`build/eco2/src/doc`. `runs/` keeps the table of runs and a record
-of each run that decided something.
+`build/eco2/src/doc`. The 125 MHz grade's patches in `grade_125/` apply after
+both, its sources and documents are the copies in `build/godavari_125/src`,
+and *Godavari-BRC 125 MHz grade* describes it. `runs/` keeps the table of runs
+and a record of each run that decided something.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -130,7 +175,12 @@ It runs the function checks of the sign-off on the RTL and the testbench
 the layout flow through placement, the equivalence proof of the placed netlist
 with its scan chains, the early sign-off of the placed layout, the placed
 design check (constraints, macros, supplies and setup slack) and the floorplan
-check with its bad inputs, and closes with a count of passed and failed steps.
+check with its bad inputs. For the ECO levels it applies their patches
+(`make eco-src`, `make eco2-src`), so that a hunk that no longer applies
+exactly fails at once. For the 125 MHz grade it runs the lock, design and
+bench checks of the sign-off at 8.0 ns, synthesis and the constraint check,
+the layout through placement, the equivalence proof of the placed netlist and
+the early sign-off. It closes with a count of passed and failed steps.
 
 Other targets:
 
@@ -145,11 +195,15 @@ Other targets:
 | `make eco-equivalence` | the ECO layout's netlist against the changed RTL |
 | `make eco2-src`, `make eco2-synth`, `make spare-budget`, `make eco2-layout` | the swap hold: the patched copy of the sources, its synthesis, the spare cells it takes, and the metal-only ECO on the late change's routed database to GDS |
 | `make eco2-equivalence` | the metal-only ECO's netlist against the swap hold's RTL |
-| `make views` | hand-off views of the three layouts (`make views-eco2` for the swap hold's alone): GDS, LEF, Liberty at three corners, netlists, SPEF and SDC (never committed) |
+| `make views` | hand-off views of the four layouts (`make views-eco2` and `make views-125` for one alone): GDS, LEF, Liberty at three corners, netlists, SPEF and SDC (never committed) |
+| `make g125-src`, `make g125-synth`, `make g125-place`, `make g125-layout` | the 125 MHz grade: the patched copy of the sources, its synthesis at 8.0 ns, and its own layout through placement or to GDS |
+| `make g125-paths PATH_STAGE=3_place` | the worst setup path of each class of the grade's budget on a stage's database |
+| `make signoff-125`, `make project-checks-125` | the grade's sign-off alone, and the project's own checks at 8.0 ns on its sources and layout, each with its bad input |
+| `make def-sums`, `make def-sums-bad` | the released levels' final DEF files against the sums of release 1.1 in `runs/released_def_sums.txt` |
 | `make strict-antenna` | the kit's antenna deck made strict, on the final GDS (about an hour, outside CI), with `make strict-antenna-bad` |
 | `make fill-rules` | the kit's fill and density rules alone, on a final GDS (about 35 minutes, outside CI), with `make fill-rules-bad` |
 | `make pad-list`, `make pad-list-check` | *Godavari-BRC pad list* from the pad table, and its check |
-| `make signoff` | the whole flow from a clean checkout to GDS, both ECO layouts, the sign-off of the three levels with their records and the kit's complete deck, two at a time where memory allows, and the project's own checks (outside CI) |
+| `make signoff` | the whole flow from a clean checkout: the frozen layout and the grade's layout side by side to GDS, both ECO layouts, the sign-off of the four levels with their records and the kit's complete deck, two at a time where memory allows, and the project's own checks of every level (outside CI) |
 
 `build/` holds every result and may be a link to a cache folder.
 
