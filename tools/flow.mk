@@ -15,10 +15,12 @@ FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/godavari/base
 
 # Hand the netlist and SDC to the flow as its synthesis results, so that make never reruns synthesis.
 # The SDC copy in the results folder finds its shared file through GODAVARI_SDC_DIR.
-# A speed grade names its own constraint folder and layout settings.
+# A speed grade names its own constraint folder and layout settings. The flow's
+# makefile builds some stages' files in one recipe, so it runs one job at a time
+# even where two layouts are built side by side.
 FLOW_SDC_DIR ?= $(LAYOUT_ROOT)/sdc
 FLOW_CONFIG ?= $(LAYOUT_ROOT)/flow/config.mk
-ORFS = GODAVARI_SDC_DIR=$(FLOW_SDC_DIR) $(MAKE) -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+ORFS = GODAVARI_SDC_DIR=$(FLOW_SDC_DIR) $(MAKE) -j1 -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) \
   PLATFORM_HOME=$(FLOW_HOME)/platforms \
   WORK_HOME=$(FLOW_WORK) \
