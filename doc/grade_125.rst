@@ -102,7 +102,8 @@ MDIO                               26 and 51 cycles         +3.140 ns   +2.109 n
 Any ``core_clk`` path                                       -0.192 ns   +0.256 ns
 =================================  =======================  ==========  ==========
 
-The sign-off (run 15) met every mode at every corner. Its worst setup path is
+The sign-off (runs 15 and 16, with the same figures) met every mode at every
+corner. Its worst setup path is
 a register read, from the trunk engine's register address to the register
 file's read data, with +0.173 ns at the slow corner, close to the budget's
 estimate of +0.18 ns.
@@ -222,10 +223,11 @@ Review findings
        alone is signed off while it is closed, and the released layouts are
        rebuilt without sign-off and held to their DEF sums.
      - ``make signoff`` (both layouts side by side, then four sign-offs);
-       run 15 signed off the grade alone and rebuilt the released layouts
+       runs 15 and 16 signed off the grade alone and run 15 rebuilt the
+       released layouts
    * - DR-23
      - The project's own checks were pinned to 117.5 MHz and to the released
        swap control. Each check now takes its level's period and sources, and
        the swap visibility bench drives ``swap_hold`` and checks held swaps.
      - ``make project-checks-125`` at 8.0 ns, each check with its bad input
-       (run 15)
+       (run 16)

@@ -216,3 +216,12 @@ decided something.
      - 0
      - 0
      - 52,023 logic cells, 65.2%; released DEF sums equal
+   * - 16 sign-off of ``godavari_125`` with its open items listed, SIGNOFF OPEN
+     - 6b093c7
+     - GDS, sign-off
+     - 0.173
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - same figures as run 15

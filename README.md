@@ -78,8 +78,9 @@ those of run 10 (commit 4ea0848, the frozen chip and the late change) and run
 | Instances changed by the ECO | late change: no frozen cell moved; swap hold: no cell added, removed, moved or resized | | 302 added, 32 spare flops renamed, 0 resized, 0 moved, 878 nets rerouted | 0 added, 0 removed, 0 moved, 0 resized, 76 nets rerouted; base layers kept | closed |
 | Sign-off verdict | SIGNOFF PASS | OPEN on the tool row `routing:top_layer` | OPEN on the same tool row | OPEN on the same tool row | open (tool) |
 
-The 125 MHz grade, `godavari_125`, signed off alone (runs 15 and 16, commit
-6b093c7 and its successor with the same sources), every figure at 8.0 ns:
+The 125 MHz grade, `godavari_125`, signed off alone twice on the layout of
+run 14 (run 15 at commit efb3977, run 16 at commit 6b093c7 with the list of
+open items in place, the same figures), every figure at 8.0 ns:
 
 | Target | Specification | `godavari_125` | Run | State |
 |---|---|---|---|---|
@@ -92,7 +93,8 @@ The 125 MHz grade, `godavari_125`, signed off alone (runs 15 and 16, commit
 | Static IR drop | at most 3% | 0.12% (1.39 mV) | 15 | closed |
 | Power on the workload, typical corner | about 14.2 mW | 14.17 mW | 15 | figure |
 | Die area (`die_area_um2`) | at most 6,607,000 | 6,606,956 | 15 | closed |
-| Utilization | rises only by the new cells and the faster clock's repair | 65.2% of the core (frozen chip 64%) | 15 | closed |
+| Utilization | rises only by the new cells and the faster clock's repair | 56.5% of the free core placed, against 56.3% for the frozen chip by the same count; 65.2% of the core routed | 15, 16 | closed |
+| Idle standard-cell power against full load, synthesized / routed | at most 16% | 8.1% / 13.0% (`make project-checks-125`) | 16 | closed |
 | DRC with the kit's extra rules, LVS | 0, clean | 0 with density, 24 of 24 | 15 | closed |
 | Equivalence and RTL check of the routed netlist | every register | passed (`equiv` 6 of 6, `rtl` 6 of 6) | 15 | closed |
 | Bench at 8.0 ns | every run passes | 14 of 16 items; `test=mdio` and `test=swap` fail in the locked bench | 15 | open, in `tb/pending` |
