@@ -44,9 +44,12 @@ and pad order, as a full-mask layout of its own with release 1.1's function.
 the scan chains. MDC divides the core clock by 52 (416 ns), since a divider of
 48 would give 384 ns, under the 400 ns minimum of IEEE 802.3 clause 22. The
 grade met 8.0 ns with the frozen chip's floorplan and settings and no other
-RTL change (run 14), and its first sign-off (run 15) is below. *Godavari-BRC
-125 MHz grade* describes it. The four-level release run of `make signoff` has
-not been made yet.
+RTL change (run 14). Signed off alone, it ends SIGNOFF OPEN (run 16): every
+timing, layout and deck check passes at 8.0 ns, and the open items are the
+top-layer tool row and two runs of the locked bench that fail at exactly
+8.0 ns, with the gate simulation, coverage and mutant checks that need them.
+*Godavari-BRC 125 MHz grade* describes it. The four-level release run of
+`make signoff` has not been made yet.
 
 ![Layout of the 125 MHz grade](doc/layout_125.png)
 
@@ -96,6 +99,8 @@ open items in place, the same figures), every figure at 8.0 ns:
 | Utilization | rises only by the new cells and the faster clock's repair | 56.5% of the free core placed, against 56.3% for the frozen chip by the same count; 65.2% of the core routed | 15, 16 | closed |
 | Idle standard-cell power against full load, synthesized / routed | at most 16% | 8.1% / 13.0% (`make project-checks-125`) | 16 | closed |
 | DRC with the kit's extra rules, LVS | 0, clean | 0 with density, 24 of 24 | 15 | closed |
+| Antennas, kit deck made strict, on the GDS; fill rules alone | none; 0 | 0 items in 31 rules; 0 items in 69 rules (`make strict-antenna-125`, `make fill-rules-125`) | 16 | closed |
+| Scan | every register on four chains of equal length | 13,678 flops on chains of 3,419, 3,420, 3,419 and 3,420; shifted through every chain | 14, 16 | closed |
 | Equivalence and RTL check of the routed netlist | every register | passed (`equiv` 6 of 6, `rtl` 6 of 6) | 15 | closed |
 | Bench at 8.0 ns | every run passes | 14 of 16 items; `test=mdio` and `test=swap` fail in the locked bench | 15 | open, in `tb/pending` |
 | Coverage, mutants | at least 90%; 26 of 30 and 14 of 20 | not measured: both need every bench run to pass | 15 | open, in `tb/pending` |
@@ -136,6 +141,18 @@ Open items:
   levels. `make top-layer` stands in for it on the three DEF files: it names
   the bond pad under each of the 52 ports and finds no signal wire on
   TopMetal2. Runs 07 and 12 give the report lines.
+- The 125 MHz grade's bench at 8.0 ns, in `tb/pending`: the locked MDIO PHY
+  model counts an interval of exactly 26 core cycles as 27, and the late
+  change's cycle-age checks leave the ring model no room for its return before
+  a `TIMEOUT` that is counted in core cycles. Both are lines of the locked
+  bench, which the grade's bench patch may not change, so `test=mdio` and
+  `test=swap` fail in the bench and in gate simulation, and coverage and
+  mutants give no figure for the grade. A probe outside the repository with
+  both lines mended passed all twelve runs (run 14).
+- Release 1.2 still needs its release run: one clean `make signoff` of all
+  four levels on an otherwise idle machine. The grade's layout and the frozen
+  layout built side by side in 12.6 minutes, and the released DEFs equal their
+  sums (run 16).
 - Two sign-offs side by side need about 42 GB of memory. On a 47 GB machine
   the first ECO sign-off of run 10 was killed for memory while other work
   ran. `make signoff` runs two at a time only with 44 GB available, else one
