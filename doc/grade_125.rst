@@ -60,7 +60,9 @@ in counts 0 to 25 and low in counts 26 to 51. ``mdio`` is driven in the core
 cycle where ``mdc`` falls (count 26) and sampled in the last core cycle before
 it rises (count 51). The constraints' multicycle paths between ``core_clk``
 and ``mdc`` take 26 and 51 in place of 24 and 47, and the assertion in
-``mdio_master`` holds those counts in every bench run.
+``mdio_master`` holds those counts in every bench run. ``make
+g125-mdio-assertion-bad`` shows it failing on a master whose ``mdc`` falls one
+count late.
 
 The grade's constraints are the frozen chip's SDC files with the core period
 and the MDC divider given as values. ``sdc/godavari_125/`` sets 8.0 ns and 52

@@ -19,7 +19,7 @@ G125_FLOW_VARS = FLOW_WORK=$(G125_FLOW) NETLIST=$(LAYOUT_ROOT)/$(G125_SYNTH_DIR)
   LAYOUT_PICTURE=$(LAYOUT_ROOT)/doc/layout_125.png
 
 .PHONY: g125-src g125-synth g125-sdc-check g125-paths g125-place g125-cts g125-grt g125-route g125-finish g125-picture \
-  g125-layout g125-early g125-bench g125-function g125-units g125-equivalence-placed signoff-125
+  g125-layout g125-early g125-bench g125-mdio-assertion-bad g125-function g125-units g125-equivalence-placed signoff-125
 
 # The frozen sources with the late change's, the swap hold's and the grade's
 # patches, built again only when their content changed
@@ -74,6 +74,22 @@ g125-bench: g125-src
 # Unit testbenches on the grade's sources
 g125-units: g125-src
 	cd $(G125_SRC) && tests/unit/run_units.sh
+
+# Expect the divider assertion of mdio_master, which the multicycle paths between
+# core_clk and mdc rest on, to fail on a master whose mdc falls one count late
+G125_MDIO_BAD := $(G125_DIR)/checks/mdio_assertion_bad
+g125-mdio-assertion-bad: g125-src
+	@rm -rf $(G125_MDIO_BAD) && mkdir -p $(G125_MDIO_BAD)
+	@cp -r $(G125_SRC)/rtl $(G125_SRC)/tests $(G125_MDIO_BAD)/
+	@echo "g125-mdio-assertion-bad: the grade's mdio_master with tests/cases/mdio_fall_late.patch, which must fail"
+	@patch -s -d $(G125_MDIO_BAD) -p1 < tests/cases/mdio_fall_late.patch || \
+	  { echo "g125-mdio-assertion-bad: FAIL, the patch no longer applies"; exit 1; }
+	@if (cd $(G125_MDIO_BAD) && tests/unit/run_units.sh mdio_master_tb) > $(G125_MDIO_BAD)/run.log 2>&1; then \
+	  echo "g125-mdio-assertion-bad: FAIL, the unit bench passed the late fall"; exit 1; fi
+	@line=$$(grep -n 'busy |-> (phase <= MDC_LAST)' $(G125_MDIO_BAD)/rtl/mdio_master.sv | cut -d: -f1); \
+	grep -E "mdio_master.sv:$$((line - 1)): Assertion failed" $(G125_MDIO_BAD)/build/unit/mdio_master_tb.log || \
+	  { echo "g125-mdio-assertion-bad: FAIL, the divider assertion did not fire"; exit 1; }
+	@echo "g125-mdio-assertion-bad: PASS, the divider assertion caught the late fall"
 
 # Early sign-off of the grade's placed layout
 g125-early: g125-place

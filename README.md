@@ -197,7 +197,8 @@ design check (constraints, macros, supplies and setup slack) and the floorplan
 check with its bad inputs. For the ECO levels it applies their patches
 (`make eco-src`, `make eco2-src`), so that a hunk that no longer applies
 exactly fails at once. For the 125 MHz grade it runs the lock, design and
-bench checks of the sign-off at 8.0 ns, synthesis and the constraint check,
+bench checks of the sign-off at 8.0 ns, the bad input of the MDIO divider
+assertion, synthesis and the constraint check,
 the layout through placement, the equivalence proof of the placed netlist and
 the early sign-off. It closes with a count of passed and failed steps.
 
@@ -216,6 +217,7 @@ Other targets:
 | `make eco2-equivalence` | the metal-only ECO's netlist against the swap hold's RTL |
 | `make views` | hand-off views of the four layouts (`make views-eco2` and `make views-125` for one alone): GDS, LEF, Liberty at three corners, netlists, SPEF and SDC (never committed) |
 | `make g125-src`, `make g125-synth`, `make g125-place`, `make g125-layout` | the 125 MHz grade: the patched copy of the sources, its synthesis at 8.0 ns, and its own layout through placement or to GDS |
+| `make g125-mdio-assertion-bad` | the `mdio_master` divider assertion, which the MDIO multicycle paths rest on, seen to fail on a master whose `mdc` falls one count late (also in CI) |
 | `make g125-paths PATH_STAGE=3_place` | the worst setup path of each class of the grade's budget on a stage's database |
 | `make signoff-125`, `make project-checks-125` | the grade's sign-off alone, and the project's own checks at 8.0 ns on its sources and layout, each with its bad input |
 | `make def-sums`, `make def-sums-bad` | the released levels' final DEF files against the sums of release 1.1 in `runs/released_def_sums.txt` |
