@@ -119,7 +119,7 @@ Figures of earlier runs that no later run repeats:
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Cells, first synthesis (24 windows) | about 32,000 as first planned | 59,644 | 01, 0a757cd | led to 16 windows and the corrected size |
-| CI time | at most 180 min, aim 20 | 16 min on a clean clone with an empty HOME, 17 of 17 steps passed | CI trial, 959e0ae | closed |
+| CI time | at most 180 min, aim 20 | 17 min on a clean clone with an empty HOME, 18 of 18 steps passed | CI trial, 56fe5f3 | closed |
 
 The plan's size of 32,000 cells was an estimate. The first synthesis counted
 about 530 cells a window where 330 were planned, so `WINDOWS` went to its
