@@ -1,8 +1,8 @@
 Godavari-BRC release notes
 ==========================
 
-Release 1.2 (in work)
----------------------
+Release 1.2
+-----------
 
 Release 1.2 adds a second speed grade, ``godavari_125``, with the core at
 125 MHz (8.0 ns). It is pin-compatible with the 117.5 MHz chip: the same
@@ -20,7 +20,9 @@ integration notes*, "125 MHz grade", what a board sees differently.
    * - Level
      - Sign-off
    * - ``godavari_125``
-     - first sign-off of the grade alone (runs 15 and 16): every timing,
+     - release run, one clean ``make signoff`` of all four levels (run 17),
+       with the same figures as the grade's sign-offs alone (runs 15 and
+       16): every timing,
        layout and deck check passes at 8.0 ns, setup +0.173 ns and hold
        +0.070 ns; DRC 0 with the kit's extra rules and density, LVS 24 of
        24; open on the top-layer tool row and on two runs of the locked
@@ -30,8 +32,11 @@ integration notes*, "125 MHz grade", what a board sees differently.
 The released levels ``godavari``, ``godavari_eco`` and ``godavari_eco2`` are
 those of release 1.1. Their layouts were rebuilt without sign-off after the
 grade's changes to shared files, and their final DEF files equal the sums
-committed from release 1.1 (runs 13 and 15). The release run, one clean
-``make signoff`` of all four levels, has not been made yet.
+committed from release 1.1 (runs 13 and 15). In the release run (run 17,
+197 minutes from an empty build), each of them ended SIGNOFF OPEN on the
+top-layer tool row alone with release 1.1's figures, their final DEF files
+again equal to those sums, and the project checks passed (24 of 24 for the
+released levels, 15 of 15 for the grade).
 
 Release 1.1
 -----------

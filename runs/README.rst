@@ -225,3 +225,39 @@ decided something.
      - 0
      - 0
      - same figures as run 15
+   * - 17 release 1.2, one clean ``make signoff`` of four levels: ``godavari``
+     - 90c172c
+     - GDS, sign-off
+     - 0.695
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - same figures as run 12; DEF sum equal
+   * - 17 release 1.2, ``godavari_eco``, same run
+     - 90c172c
+     - GDS, sign-off
+     - 0.301
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - same figures as run 12; DEF sum equal
+   * - 17 release 1.2, ``godavari_eco2``, same run
+     - 90c172c
+     - GDS, sign-off
+     - 0.270
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - same figures as run 12; DEF sum equal
+   * - 17 release 1.2, ``godavari_125``, same run, SIGNOFF OPEN
+     - 90c172c
+     - GDS, sign-off
+     - 0.173
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - same figures as run 16; DEF byte-equal

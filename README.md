@@ -12,7 +12,7 @@ frame buffers.
 
 ![Layout](doc/layout.png)
 
-This is release 1.1. It adds `SWAP_HOLD`, a bit per branch that holds the
+This is release 1.2, described below the pictures. Release 1.1 added `SWAP_HOLD`, a bit per branch that holds the
 bank swap, to the chip after the late change, as a metal-only ECO on that
 layout's routed database: `godavari_eco2`. One clean `make signoff` built
 and signed off all three levels (run 12, commit a1a44e0), and each ended in
@@ -37,19 +37,22 @@ same figures as runs 10 and 11.
 
 ![Layout with the swap hold](doc/layout_eco2.png)
 
-Release 1.2, in work, adds a second speed grade, `godavari_125`: the core at
+Release 1.2 adds a second speed grade, `godavari_125`: the core at
 125 MHz (8.0 ns) in the same package, on the same die with the same pad ring
 and pad order, as a full-mask layout of its own with release 1.1's function.
 `CYCLE_AGE` and `SWAP_HOLD` are ordinary RTL in it and every register is on
 the scan chains. MDC divides the core clock by 52 (416 ns), since a divider of
 48 would give 384 ns, under the 400 ns minimum of IEEE 802.3 clause 22. The
 grade met 8.0 ns with the frozen chip's floorplan and settings and no other
-RTL change (run 14). Signed off alone, it ends SIGNOFF OPEN (run 16): every
+RTL change (run 14). In the release run, one clean `make signoff` of all four levels (run 17,
+commit 90c172c, 197 minutes on an idle machine), it ends SIGNOFF OPEN: every
 timing, layout and deck check passes at 8.0 ns, and the open items are the
 top-layer tool row and two runs of the locked bench that fail at exactly
 8.0 ns, with the gate simulation, coverage and mutant checks that need them.
-*Godavari-BRC 125 MHz grade* describes it. The four-level release run of
-`make signoff` has not been made yet.
+The three released levels gave their release 1.1 verdicts and figures in the
+same run, with final DEF files equal to their committed sums, and the project
+checks of both grades passed (24 of 24 and 15 of 15). *Godavari-BRC 125 MHz
+grade* describes it.
 
 ![Layout of the 125 MHz grade](doc/layout_125.png)
 
@@ -83,7 +86,8 @@ those of run 10 (commit 4ea0848, the frozen chip and the late change) and run
 
 The 125 MHz grade, `godavari_125`, signed off alone twice on the layout of
 run 14 (run 15 at commit efb3977, run 16 at commit 6b093c7 with the list of
-open items in place, the same figures), every figure at 8.0 ns:
+open items in place), then in the four-level release run 17 (commit 90c172c)
+with the same figures and a byte-equal final DEF, every figure at 8.0 ns:
 
 | Target | Specification | `godavari_125` | Run | State |
 |---|---|---|---|---|
@@ -105,7 +109,7 @@ open items in place, the same figures), every figure at 8.0 ns:
 | Bench at 8.0 ns | every run passes | 14 of 16 items; `test=mdio` and `test=swap` fail in the locked bench | 15 | open, in `tb/pending` |
 | Coverage, mutants | at least 90%; 26 of 30 and 14 of 20 | not measured: both need every bench run to pass | 15 | open, in `tb/pending` |
 | Gate simulation | every run on both netlists | 20 of 24; the same two runs fail on both netlists | 15 | open, in `tb/pending` |
-| Sign-off verdict | SIGNOFF PASS | OPEN on the tool row and the bench rows of `tb/pending` | 16 | open |
+| Sign-off verdict | SIGNOFF PASS | OPEN on the tool row and the bench rows of `tb/pending` | 16, 17 | open |
 
 Two runs of the locked bench fail at exactly 8.0 ns for reasons in the bench,
 which the grade's bench patch may not change: the MDIO PHY model counts an
@@ -149,15 +153,11 @@ Open items:
   `test=swap` fail in the bench and in gate simulation, and coverage and
   mutants give no figure for the grade. A probe outside the repository with
   both lines mended passed all twelve runs (run 14).
-- Release 1.2 still needs its release run: one clean `make signoff` of all
-  four levels on an otherwise idle machine. The grade's layout and the frozen
-  layout built side by side in 12.6 minutes, and the released DEFs equal their
-  sums (run 16).
 - Two sign-offs side by side need about 42 GB of memory. On a 47 GB machine
   the first ECO sign-off of run 10 was killed for memory while other work
   ran. `make signoff` runs two at a time only with 44 GB available, else one
-  after the other. Run 12 ran two at a time, with only a CI trial beside its
-  first ten minutes, and took 160 minutes; one at a time, its sign-off times
+  after the other. Run 12 (three levels) ran two at a time and took 160 minutes, and run 17
+  (four levels, nothing beside it) 197 minutes; one at a time, its sign-off times
   add up to about an hour more.
 
 On the released levels the 32 registers of the late change and the 4 hold
