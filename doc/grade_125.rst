@@ -27,11 +27,13 @@ Patch                  Change
 ``rtl.patch``          ``mdio_master`` divides by 52, with an assertion on its
                        counts
 ``bench.patch``        the MDC divider that the PHY model expects (52, high for
-                       26 cycles) and the SYNC period of the swap hold's run
-                       (850 ``ref_clk`` cycles)
+                       26 cycles), the SYNC period of the swap hold's run
+                       (850 ``ref_clk`` cycles) and the cycle-age checks'
+                       branch ``TIMEOUT`` (15 units of 128 core cycles)
 ``design.patch``       ``core_clk`` at 8.0 ns in the design description, and
                        the grade's layout settings and constraints
-``docs.patch``         the specification and the interface at 8.0 ns
+``docs.patch``         the specification and the interface at 8.0 ns, and
+                       DR-24 in the design review
 ``units.patch``        the ``mdio_master`` unit test at 8.0 ns and 26 cycles
 =====================  ========================================================
 
@@ -39,20 +41,23 @@ The bench patch changes no other line and weakens no check. In the
 swap hold's run, SYNC is calibrated against ``core_clk`` once, so its period
 must be a whole number of both clocks: 850 ``ref_clk`` cycles are 17,000 ns,
 exactly 2,125 core cycles at 8.0 ns, where the released levels' 851 cycles
-would move the phase by 4 ns from one SYNC edge to the next.
+would move the phase by 4 ns from one SYNC edge to the next. The cycle-age
+checks' ``TIMEOUT`` counts core cycles while the ring model's return keeps its
+time in ns, so the grade takes 15 units (15,360 ns) where the released levels
+take 14 (15,251 ns); "Bench at 8.0 ns" gives the reason.
 
 Clocks
 ------
 
-==========================  =================  ==================  ==========================================
-Clock                       ``godavari``       ``godavari_125``    Notes
-==========================  =================  ==================  ==========================================
-``core_clk``, func and bist 8.5106 ns          8.0 ns
-``core_clk``, shift         40 ns              40 ns
-``ref_clk``                 20 ns              20 ns               RMII and DC units unchanged
-``mdc``                     core / 48,         core / 52,          IEEE 802.3 clause 22 sets a minimum MDC
-                            408.51 ns          416.0 ns            period of 400 ns
-==========================  =================  ==================  ==========================================
+==============================  =================  ==================  ==========================================
+Clock                           ``godavari``       ``godavari_125``    Notes
+==============================  =================  ==================  ==========================================
+``core_clk``, func and bist     8.5106 ns          8.0 ns
+``core_clk``, shift             40 ns              40 ns
+``ref_clk``                     20 ns              20 ns               RMII and DC units unchanged
+``mdc``                         core / 48,         core / 52,          IEEE 802.3 clause 22 sets a minimum MDC
+                                408.51 ns          416.0 ns            period of 400 ns
+==============================  =================  ==================  ==========================================
 
 At 125 MHz a divider of 48 would give an MDC period of 384 ns, under the
 clause 22 minimum, so ``mdio_master`` counts 52 core cycles: ``mdc`` is high
@@ -104,14 +109,14 @@ MDIO                               26 and 51 cycles         +3.140 ns   +2.109 n
 Any ``core_clk`` path                                       -0.192 ns   +0.256 ns
 =================================  =======================  ==========  ==========
 
-The sign-off (runs 15 and 16, with the same figures) met every mode at every
+The sign-off (runs 15, 16, 17 and 19, with the same figures) met every mode at every
 corner. Its worst setup path is
 a register read, from the trunk engine's register address to the register
 file's read data, with +0.173 ns at the slow corner, close to the budget's
 estimate of +0.18 ns.
 
 =============================================  ==================  ==================
-Figure                                         Target              Run 15
+Figure                                         Target              Runs 15-17, 19
 =============================================  ==================  ==================
 setup slack, slow corner, ``func`` / ``bist``  at least 0          +0.173 / +0.173 ns
 setup slack, slow corner, ``shift``            at least 0          +8.370 ns
@@ -160,6 +165,10 @@ faster clock. The spare cells follow the frozen chip's plan: 517 cells, 52 of
 them flops, in the four bank channels and beside the register read mux, so the
 grade can take metal-only ECOs as the frozen chip does.
 
+.. image:: layout_125.png
+   :alt: Layout of the 125 MHz grade (godavari_125)
+   :width: 360px
+
 Scan
 ----
 
@@ -172,26 +181,71 @@ chain of the placed netlist.
 Bench at 8.0 ns
 ---------------
 
-The sign-off runs the grade's bench with ``+period_ns=8``. Two runs of the
-locked bench fail at exactly 8.0 ns for reasons in the bench, which the
-grade's bench patch may not change, and both stand in ``tb/pending``:
+The sign-off runs the grade's bench with ``+period_ns=8``. In release 1.2
+two runs of the bench failed at exactly 8.0 ns for two lines that depend on
+the core period (DR-24), and both stood in the list of open items with the
+gate simulation, coverage and mutant checks that need them:
 
-- ``test=mdio``: the MDIO PHY model counts an ``mdc`` interval as
-  ``int'(dt / core_period + 0.5)``. The cast rounds as well, so an interval of
-  exactly 26 core cycles reads as 27. The chip's ``mdc`` edges in the same log
-  are 208 ns apart. At 8.5106 ns the bench's half period is cut to 4.255 ns,
-  every interval is slightly short, and the count comes out right.
-- ``test=swap``: the late change's cycle-age checks set ``TIMEOUT`` to 14
-  units of 128 core cycles, 14.34 us at 8.0 ns against 15.25 us at
-  8.5106 ns. The ring model finds no room for branch 0's return before the
-  timeout and withholds it, and the run ends at its watchdog.
+- ``test=mdio``: the MDIO PHY model counted an ``mdc`` interval as
+  ``int'(dt / core_period + 0.5)``. The cast rounds as well, so an interval
+  of exactly 26 core cycles read as 27: ``mdc: high for 27 core cycles,
+  expected 26`` at 14,564 ns (run 17), while the chip's ``mdc`` edges in the
+  same log are 208 ns apart. At 8.5106 ns the bench's half period is cut to
+  4.255 ns, every interval is slightly short, and the count came out right.
+- ``test=swap``: the late change's cycle-age checks set the branch
+  ``TIMEOUT`` to 14 units of 128 core cycles, 14,336 ns at 8.0 ns against
+  15,251 ns at 8.5106 ns. The ring model found no room for branch 0's return
+  before the timeout and withheld it (``ring 0: no return for cycle 29 (no
+  room before the timeout)``), and the run ended at its watchdog at
+  4,370 us (run 17).
 
-Coverage and mutants need every run to pass, so neither gives a figure for the
-grade. A probe on a scratch copy of the
-grade's sources, with the model's count taken as ``int'(dt / core_period)``
-and ``TIMEOUT`` set to 15 units (15.36 us), passed all twelve runs at 8.0 ns
-on the grade's RTL. The probe is recorded in run 14 and changes nothing in the
-repository, where the bench stays as locked.
+Release 1.2.1 changes the two lines and nothing else:
+
+- The model's count rounds once, ``int'(dt / core_period)``, in the common
+  bench, so the released levels run it too. On the grade's sources at
+  8.0 ns, ``test=mdio`` fails with the old line and passes with the new one
+  and no other change (run 18). The released levels' bench passes at
+  8.5106 ns with the new count (runs 18 and 19).
+- The grade's bench patch sets the cycle-age checks' ``TIMEOUT`` to 15 units,
+  15,360 ns at 8.0 ns, since the timeout counts core cycles and the ring
+  model's return keeps its time in ns. The released levels keep 14 units.
+  The SYNC period of those checks stays 16,000 ns, and no check is weakened.
+
+The grade's bench patch now changes these lines of the patched sources, and
+no other:
+
+=====================================  ================================================
+File and line                          Change
+=====================================  ================================================
+``tb/godavari_eco_tests.svh`` 4        comment: 15 units of 128 core cycles
+``tb/godavari_eco_tests.svh`` 8        ``AGE_TIMEOUT`` 14 to 15 units
+``tb/godavari_hold_tests.svh`` 3 to 7  SYNC period of the swap hold's run, 851 to 850
+                                       ``ref_clk`` cycles, with its comment
+``tb/godavari_mdio_phy.sv`` 98, 99     ``mdc`` period 48 to 52 core cycles
+``tb/godavari_mdio_phy.sv`` 155, 156   ``mdc`` high phase 24 to 26 core cycles
+=====================================  ================================================
+
+With both lines changed, every run of the grade's bench passes at 8.0 ns on
+the RTL and in gate simulation of both netlists from every start, and
+coverage and mutants are measured against the same bars as the released
+levels:
+
+==============================  ==================  ============================  ======
+Figure                          Bar                 ``godavari_125``              Run
+==============================  ==================  ============================  ======
+bench runs at 8.0 ns            every run passes    12 of 12                      18, 19
+gate simulation, both netlists  every run passes    96 of 96 (12 runs, 4 starts)  18, 19
+line coverage                   at least 90%        99.4% (1,505 of 1,514)        18, 19
+branch coverage                 at least 90%        98.2% (774 of 788)            18, 19
+mutants, all                    at least 85%        28 of 30, 93.3%               18, 19
+mutants, control                at least 70%        17 of 20, 85.0%               18, 19
+==============================  ==================  ============================  ======
+
+Five mutants survive, the same five as on the released levels, and run 07
+gives each one's reason: survivors 10 and 17 of the whole draw and 90, 93
+and 97 of the control draw. Four are equivalent at the pins, and one shows
+only with a core period over 20 ns. The bench stays as it is, and the design
+is not changed to remove them.
 
 Review findings
 ---------------
@@ -233,3 +287,15 @@ Review findings
        the swap visibility bench drives ``swap_hold`` and checks held swaps.
      - ``make project-checks-125`` at 8.0 ns, each check with its bad input
        (run 16)
+   * - DR-24
+     - Two lines of the bench depend on the core period and failed at exactly
+       8.0 ns: the MDIO PHY model's count, ``int'(dt / core_period + 0.5)``,
+       read 26 core cycles as 27, and the cycle-age checks' ``TIMEOUT`` of 14
+       units of 128 core cycles (14,336 ns) left the ring model no room for
+       branch 0's return. The count rounds once in the common bench, and the
+       grade's bench patch sets 15 units (15,360 ns); the released levels
+       keep 14.
+     - ``test=mdio`` at 8.0 ns with the old count and the new one (run 18);
+       every bench run of the grade at 8.0 ns, gate simulation of both
+       netlists, coverage and mutants (runs 18 and 19); every bench run of the
+       released levels at 8.5106 ns with the new count (runs 18 and 19)

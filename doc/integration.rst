@@ -90,7 +90,7 @@ Clock          Direction  Frequency                       Setup uncertainty  Not
 =============  =========  ==============================  =================  =========================================
 
 Frequencies come from *Godavari-BRC specification*, "Clocks", and the
-uncertainties from the locked sign-off limits. The timing keeps no other margin
+uncertainties from the specification's sign-off limits. The timing keeps no other margin
 for the jitter of your clock sources, which must stay well inside these
 figures.
 
@@ -105,7 +105,7 @@ Board timing
 ------------
 
 The budgets below are those of *Godavari-BRC specification*, "Timing
-budgets", and of the locked sign-off limits. Inputs are given as the time at
+budgets", and of the specification's sign-off limits. Inputs are given as the time at
 which they may change after the clock edge, and outputs as the window in which
 they are valid.
 

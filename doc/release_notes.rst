@@ -1,6 +1,55 @@
 Godavari-BRC release notes
 ==========================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes two lines of the testbench that depend on the core
+period, which kept four checks of the 125 MHz grade open in release 1.2
+(*Godavari-BRC design review*, DR-24, in the grade's copy; *Godavari-BRC
+125 MHz grade*, "Bench at 8.0 ns"). No layout changes: every final DEF file
+equals its sum from release 1.1 or 1.2.
+
+- The MDIO PHY model counts an ``mdc`` interval as ``int'(dt /
+  core_period)``, in the common bench of every level. The old count added
+  0.5 before a cast that rounds as well, and read an interval of exactly 26
+  core cycles as 27 at 8.0 ns.
+- The grade's bench patch sets the cycle-age checks' branch ``TIMEOUT`` to
+  15 units of 128 core cycles, 15,360 ns at 8.0 ns. At 14 units (14,336 ns)
+  the ring model found no room for branch 0's return. The released levels
+  keep 14 units, 15,251 ns at 8.5106 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+   * - ``godavari_125``
+     - release run, one clean ``make signoff`` of all four levels (run 19):
+       SIGNOFF OPEN on the top-layer tool row alone, 28 checks passed. Every
+       bench run passes at 8.0 ns on the RTL and in gate simulation of both
+       netlists; coverage 99.4% of lines and 98.2% of branches; mutants 28 of
+       30 and 17 of 20. Setup +0.173 ns, hold +0.070 ns, DRC 0 with the
+       kit's extra rules and density, LVS 24 of 24, and the final DEF equal to
+       release 1.2's (SHA-256 6352b54d...)
+   * - ``godavari``, ``godavari_eco``, ``godavari_eco2``
+     - the same run: each SIGNOFF OPEN on the top-layer tool row alone, with
+       release 1.1's figures, every bench run passing at 8.5106 ns with the
+       new count, and the final DEF files equal to their sums from release
+       1.1
+
+The project checks of both grades passed in the same run (24 of 24 for the released levels, 15 of 15 for the grade at 8.0 ns), and
+the run took 228 minutes from an empty build.
+
+Open in release 1.2.1:
+
+* The sign-off's top-layer item counts the bond pad terminals on TopMetal2 as
+  routing, on all four levels, so no level is SIGNOFF PASS. The project's own
+  check of the same DEF files stands in for it.
+* Five mutants survive on every level; run 07 gives the reasons.
+* On the released levels the late change's and the swap hold's registers are
+  not on the scan chains; the grade has them on the chains.
+
 Release 1.2
 -----------
 
@@ -25,9 +74,9 @@ integration notes*, "125 MHz grade", what a board sees differently.
        16): every timing,
        layout and deck check passes at 8.0 ns, setup +0.173 ns and hold
        +0.070 ns; DRC 0 with the kit's extra rules and density, LVS 24 of
-       24; open on the top-layer tool row and on two runs of the locked
-       bench that fail at exactly 8.0 ns, with the gate simulation, coverage
-       and mutant checks that need them
+       24; open on the top-layer tool row and on two runs of the bench
+       that failed at exactly 8.0 ns, with the gate simulation, coverage
+       and mutant checks that need them (release 1.2.1 closes the four)
 
 The released levels ``godavari``, ``godavari_eco`` and ``godavari_eco2`` are
 those of release 1.1. Their layouts were rebuilt without sign-off after the
@@ -73,6 +122,10 @@ deck, and gave the figures of release 1.0.1 for the first two levels and of
 the swap hold's first sign-off (run 11) for the third. *Godavari-BRC
 floorplan*, "Spare cells after the late change", lists the spares that the
 swap hold takes.
+
+.. image:: layout_eco2.png
+   :alt: Layout with the swap hold (godavari_eco2)
+   :width: 360px
 
 If your software writes byte 0 of ``BRANCH_CONTROL``, it must now write bit 2
 as well: a 1 there, which release 1.0 ignored, holds the swap.
@@ -156,9 +209,14 @@ both built and signed off from one clean ``make signoff`` of commit f666c8f
        fast corners, the netlist with and without supplies, SPEF for each
        corner and the SDC of each mode. None of them is committed.
 
+.. image:: layout_eco.png
+   :alt: Layout after the late change (godavari_eco)
+   :width: 360px
+
 You can rebuild every result from the repository with ``make signoff`` and
 ``make views``. *Godavari-BRC integration notes* give the board budgets, test
-access and views, and the README gives the measured figures with their runs.
+access and views, and the README gives the measured figures of the current release with their
+runs.
 
 Open in this release
 --------------------
@@ -172,3 +230,82 @@ Open in this release
 * The registers of the late change are not on the scan chains.
 * The cell count is 73% over the plan's 32,000, which was then corrected to
   about 55,000.
+
+Figures of earlier runs
+-----------------------
+
+Each figure names the run in ``runs/`` that made it. The README gives the
+figures of the current release.
+
+Release 1.1, one clean ``make signoff`` of commit a1a44e0 (run 12), equal to
+those of run 10 (commit 4ea0848, the frozen chip and the late change) and run
+11 (commit cf3d10b, the swap hold on run 10's late-change layout). Runs 17
+and 19 repeated every one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``godavari``
+     - ``godavari_eco``
+     - ``godavari_eco2``
+   * - setup WNS, slow corner, ``func`` / ``shift`` / ``bist``
+     - +0.695 / +8.743 / +0.695 ns
+     - +0.301 / +8.736 / +0.301 ns
+     - +0.270 / +8.736 / +0.270 ns
+   * - hold WNS, slow / fast corner
+     - +0.204 / +0.070 ns
+     - +0.209 / +0.077 ns
+     - +0.209 / +0.077 ns
+   * - cells after synthesis
+     - 55,228
+     - 55,558
+     - 55,435 (the layout keeps the late change's 69,723 placed cells)
+   * - DRC, LVS
+     - 0 in 863 rules and density, 24 of 24
+     - the same
+     - the same
+   * - ECO changes
+     -
+     - 302 added, 32 spare flops renamed, 0 resized, 0 moved, 878 nets
+       rerouted
+     - 0 added, removed, moved or resized, 76 nets rerouted; base layers kept
+   * - equivalence of the routed netlist
+     - 13,642 registers
+     - 13,674 registers; also ``make eco-equivalence``, exit 0 in 11 s
+     - 13,678 registers; also ``make eco2-equivalence``, exit 0 in 13 s
+   * - antennas, kit deck made strict
+     - 0 items in 31 rules
+     - 0 items in 31 rules
+     - 0 items in 31 rules
+   * - DC current density in the grid
+     - worst 8% of the Metal1 limit (VDD, run 09)
+     -
+     -
+
+Other figures that no later run repeats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Run, commit
+   * - cells, first synthesis with 24 windows
+     - 59,644, against about 32,000 first planned; it led to 16 windows and
+       the corrected size of about 55,000
+     - 01, 0a757cd
+   * - the 125 MHz grade's trial at 8.0 ns
+     - met 8.0 ns with the frozen chip's floorplan and settings and no RTL
+       change beyond the MDC divider; *Godavari-BRC 125 MHz grade* gives its
+       budget
+     - 14
+   * - ``make signoff`` of three levels
+     - 160 minutes, two sign-offs at a time
+     - 12, a1a44e0
+   * - ``make signoff`` of four levels, nothing beside it
+     - 197 minutes
+     - 17, 90c172c
+   * - CI on a clean clone with an empty HOME
+     - 17 minutes, 18 of 18 steps passed
+     - CI trial, 56fe5f3

@@ -1,5 +1,5 @@
 Run 10: release 1.0.1, metal fill to the kit's complete deck
-===========================================================
+============================================================
 
 Release 1.0's GDS failed the kit's extra rules on its own metal fill (run 09:
 1,693 width and space items on Metal1 to Metal5). The fill script cut the open
@@ -28,23 +28,23 @@ final GDS of run 09 (before) and on the same merged layouts filled by the new
 script (after), for both levels. It is a loop for building the fill, not a
 sign-off.
 
-===================  ==============  ==============  ==============  ==============
+===================  ==============  ==============  ================  ================
 Rule                 ``godavari``    ``godavari``    ``godavari_eco``  ``godavari_eco``
-                     before          after           before          after
-===================  ==============  ==============  ==============  ==============
-M1Fil.a1 (width)     2               0               2               0
-M2Fil.a1             938             0               942             0
-M3Fil.a1             414             0               420             0
-M4Fil.a1             86              0               92              0
-M5Fil.a1             64              0               62              0
-M2Fil.b (space)      145             0               143             0
-M3Fil.b              27              0               26              0
-M4Fil.b              16              0               13              0
-M5Fil.b              1               0               1               0
-other filler rules   0               0               0               0
-filler tables        0               0               0               0
-density              0               0               0               0
-===================  ==============  ==============  ==============  ==============
+                     before          after           before            after
+===================  ==============  ==============  ================  ================
+M1Fil.a1 (width)     2               0               2                 0
+M2Fil.a1             938             0               942               0
+M3Fil.a1             414             0               420               0
+M4Fil.a1             86              0               92                0
+M5Fil.a1             64              0               62                0
+M2Fil.b (space)      145             0               143               0
+M3Fil.b              27              0               26                0
+M4Fil.b              16              0               13                0
+M5Fil.b              1               0               1                 0
+other filler rules   0               0               0                 0
+filler tables        0               0               0                 0
+density              0               0               0                 0
+===================  ==============  ==============  ================  ================
 
 The extra rules deck took 8 to 10 minutes on the filler copy, the tables 5
 to 7 and the density deck 15. Its count on run 09's frozen GDS equals that of

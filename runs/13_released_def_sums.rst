@@ -6,12 +6,12 @@ a clean checkout of commit b556316 (release 1.1 as it stood, its sources equal
 to run 12's commit a1a44e0 apart from run records and documents) built the
 three released layouts on an empty ``build/``, without sign-off:
 
-=======================================================  =====  =====
+========================================================  =====  =====
 Step                                                      Start  End
-=======================================================  =====  =====
+========================================================  =====  =====
 ``make synth place placed-def cts route finish``          03:15  03:26
 ``make later-layouts`` (both ECO layouts and pictures)    03:26  03:46
-=======================================================  =====  =====
+========================================================  =====  =====
 
 The SHA-256 sums of the three final DEF files are committed in
 ``runs/released_def_sums.txt``, written by ``scripts/def_sums.py --write``.

@@ -48,7 +48,7 @@ frozen checks after the per-level change, on the  15 passed, 0 failed; idle powe
 released layouts of run 15                        run 07
 ``make -j2 frozen-layout g125-layout``, a clean   both layouts in 12.6 minutes (06:25 to 06:38);
 checkout of commit 231366e                        pictures byte-equal to the committed ones
-``make project-checks-125`` at 8.0 ns, after     15 passed, 0 failed (06:51 to 07:04); idle power
+``make project-checks-125`` at 8.0 ns, after      15 passed, 0 failed (06:51 to 07:04); idle power
 the sign-off                                      8.1% synthesized and 13.0% routed, swap
                                                   visibility with held swaps 2 cycles (at most 6),
                                                   4 chains shifted, utilization 55.5% at the

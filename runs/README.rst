@@ -261,3 +261,48 @@ decided something.
      - 0
      - 0
      - same figures as run 16; DEF byte-equal
+   * - 18 bench of every level with the two period-dependent lines changed; the grade at 8.0 ns with coverage, mutants and gate simulation
+     - 4f4ac9f
+     - bench, coverage, mutants, gate simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - grade: 12 of 12 runs, 96 of 96 gate runs, 99.4/98.2%, 28/30 and 17/20 mutants
+   * - 19 release 1.2.1, one clean ``make signoff`` of four levels: ``godavari``
+     - d94c0c7
+     - GDS, sign-off
+     - 0.695
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - same figures as run 17; DEF sum equal; bench with the new MDIO count
+   * - 19 release 1.2.1, ``godavari_eco``, same run
+     - d94c0c7
+     - GDS, sign-off
+     - 0.301
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - same figures as run 17; DEF sum equal
+   * - 19 release 1.2.1, ``godavari_eco2``, same run
+     - d94c0c7
+     - GDS, sign-off
+     - 0.270
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - same figures as run 17; DEF sum equal
+   * - 19 release 1.2.1, ``godavari_125``, same run, SIGNOFF OPEN on the tool row alone
+     - d94c0c7
+     - GDS, sign-off
+     - 0.173
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - same figures as run 17; bench, gate simulation, coverage and mutants pass at 8.0 ns; DEF byte-equal
