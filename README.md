@@ -48,7 +48,7 @@ Every figure comes from run 19, one clean `make signoff` of all four levels
 | ECO changes | late change: no frozen cell moved; swap hold: no cell added, removed, moved or resized | | 302 added, 32 spare flops renamed, 0 moved, 0 resized | 0 added, removed, moved or resized | |
 | Final DEF, SHA-256 | equal to release 1.1 (`runs/released_def_sums.txt`); the grade equal to release 1.2 | 27b88847... | 5a32551a... | ad21612e... | 6352b54d... |
 | Sign-off verdict | SIGNOFF PASS | OPEN on `routing:top_layer` alone | OPEN on the same row alone | OPEN on the same row alone | OPEN on the same row alone |
-| CI | at most 180 min, aim 20 | CI_FIG | | | |
+| CI | at most 180 min, aim 20 | 15 min on a clean clone with an empty HOME, 18 of 18 steps passed (CI trial at d94c0c7, whose code the later commits keep) | | | |
 
 The plan's first size of 32,000 cells was an estimate; the first synthesis
 (run 01) counted about 530 cells a window where 330 were planned, so the
