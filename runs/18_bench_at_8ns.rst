@@ -28,10 +28,15 @@ was set back to the old count:
    [1.000 ns] test mdio, core_clk period 8.0000 ns
    BENCH FAIL [14564.000 ns] mdc: high for 27 core cycles, expected 26
 
-The same scratch build with the new line was stopped before its simulator
-model had compiled (one file takes about 35 minutes on one core), to leave
-the machine idle for the release run. The passing run with the new line is
-the sign-off's bench run of the same sources, below, and run 19's.
+The same scratch build with the new line, compiled after the release run
+(run 19) had ended, passes:
+
+.. code-block:: text
+
+   [1.000 ns] test mdio, core_clk period 8.0000 ns
+   [273.300 ns] reset released
+   [334773.300 ns] test mdio: 14 trunk frames returned, 0 dropped, sync pulses 0 0 0 0
+   BENCH PASS
 
 The release 1.2 run (run 17) gave the same first failure with the old line,
 followed by one line for each interval:
