@@ -16,6 +16,7 @@ include tools/eco.mk
 include tools/eco2.mk
 include flow/views.mk
 include flow/godavari_125.mk
+include flow/godavari_lp.mk
 
 .PHONY: ci function units early placed-def model signoff clean
 
@@ -43,7 +44,8 @@ model:
 ci:
 	@passed=0; failed=0; \
 	for step in function synth sdc-check placed-def check-placed equivalence-placed early check-floorplan check-floorplan-bad check-placed-bad \
-	  eco-src eco2-src g125-bench g125-mdio-assertion-bad g125-sdc-check g125-place g125-equivalence-placed g125-early; do \
+	  eco-src eco2-src g125-bench g125-mdio-assertion-bad g125-sdc-check g125-place g125-equivalence-placed g125-early \
+	  lp-bench lp-sdc-check lp-place lp-equivalence-placed lp-early; do \
 	  echo "ci: step $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed+1)); echo "ci: $$step FAILED"; fi; \
