@@ -6,11 +6,15 @@ config_value = $(firstword $(shell sed -n 's/^export $(1) = //p' $(FLOW_CONFIG) 
 # Bound the skew, which the router's tree builder would otherwise spend on timing.
 # CTS_ARGS replaces the flow's own tree options, so the cluster size and buffer
 # distance of the layout settings are repeated here.
+# A setting of off leaves the buffer distance to the tree builder, and a cell
+# list, where the settings give one, bounds the cells of the tree.
 CTS_MAX_SKEW ?= 0.25
+CTS_DISTANCE = $(call config_value,CTS_BUF_DISTANCE)
+CTS_CELLS = $(shell sed -n 's/^export CTS_BUF_LIST = //p' $(FLOW_CONFIG))
 ROUTER_CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(call config_value,CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(call config_value,CTS_BUF_DISTANCE) \
-  -max_skew $(CTS_MAX_SKEW)
+  $(if $(filter-out off,$(CTS_DISTANCE)),-distance_between_buffers $(CTS_DISTANCE)) \
+  -max_skew $(CTS_MAX_SKEW)$(if $(CTS_CELLS), -buf_list {$(CTS_CELLS)})
 ORFS_BACKEND = $(ORFS) CTS_ARGS="$(ROUTER_CTS_ARGS)"
 
 FINAL_DIR := $(FLOW_WORK)/results/final

@@ -86,3 +86,23 @@ path-classes:
 	@sed -n '/^class /,$$p' $(FLOW_WORK)/timing/$(PATH_STAGE).log | grep -v '^\['
 	@echo "path-classes: paths in $(FLOW_WORK)/timing/$(PATH_STAGE).rpt"
 
+
+# Clock tree and power of a stage's database, with a workload's activity from a
+# sign-off folder: make lp-clock-power CLOCK_STAGE=4_cts CLOCK_ACTIVITY=FOLDER/activity/activity.tcl
+# The router writes the stage as DEF, and OpenROAD's timer, which takes pin
+# activities where the router's does not, gives the power.
+CLOCK_STAGE ?= 4_cts
+CLOCK_ACTIVITY ?=
+CLOCK_OUT = $(FLOW_WORK)/clock_power/$(CLOCK_STAGE)
+CLOCK_SPEF = $(if $(filter 6_final,$(CLOCK_STAGE)),$(FLOW_RESULTS)/6_final.spef)
+.PHONY: clock-power
+clock-power:
+	@test -n "$(CLOCK_ACTIVITY)" && test -f "$(CLOCK_ACTIVITY)" || \
+	  { echo "clock-power: FAIL, CLOCK_ACTIVITY names no activity file"; exit 1; }
+	mkdir -p $(CLOCK_OUT)
+	cd $(FLOW_RESULTS) && LAYOUT_STAGE=$(CLOCK_STAGE) $(ROUTER) -exit -threads 4 $(LAYOUT_ROOT)/flow/write_def.tcl
+	GODAVARI_SDC_DIR=$(FLOW_SDC_DIR) CLOCK_POWER_DEF=$(FLOW_RESULTS)/$(CLOCK_STAGE).def CLOCK_POWER_SPEF=$(CLOCK_SPEF) \
+	  CLOCK_POWER_ACTIVITY=$(abspath $(CLOCK_ACTIVITY)) CLOCK_POWER_OUT=$(CLOCK_OUT) \
+	  openroad -exit -threads 4 $(LAYOUT_ROOT)/flow/clock_power.tcl > $(CLOCK_OUT).log 2>&1
+	python3 $(LAYOUT_ROOT)/scripts/power_breakdown.py $(CLOCK_OUT) > $(CLOCK_OUT).rst
+	@echo "clock-power: $(CLOCK_STAGE) in $(CLOCK_OUT).rst"; sed -n '/^Clock tree/,/^Register/p' $(CLOCK_OUT).rst
