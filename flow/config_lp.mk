@@ -2,3 +2,12 @@
 # The frozen chip's settings, with the revision's changes below each with its reason.
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree
+# The tree builder spaces its own buffers: a fixed distance of 160 um put
+# repeaters on short wires in the free-running top of the tree. The cells of
+# the tree stop at the 8x drive, because 16x cells in delay and repeater places
+# cost more internal power than their load needs. Together these cut about
+# 1 mW of clock power at the clock tree stage on the frozen function.
+export CTS_BUF_DISTANCE = off
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8

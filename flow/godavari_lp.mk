@@ -20,7 +20,7 @@ GLP_FLOW_VARS = FLOW_WORK=$(GLP_FLOW) NETLIST=$(LAYOUT_ROOT)/$(GLP_SYNTH_DIR)/go
   LAYOUT_PICTURE=$(LAYOUT_ROOT)/doc/layout_lp.png
 
 .PHONY: lp-src lp-synth lp-sdc-check lp-paths lp-place lp-cts lp-grt lp-route lp-finish lp-picture \
-  lp-layout lp-early lp-bench lp-function lp-units lp-equivalence-placed signoff-lp
+  lp-layout lp-early lp-bench lp-function lp-units lp-equivalence-placed lp-clock-power signoff-lp
 
 # The frozen sources with the late change's, the swap hold's and the revision's
 # patches, built again only when their content changed
@@ -90,3 +90,7 @@ lp-equivalence-placed: lp-place
 # Sign-off of the revision alone, with --record, on the layout that make lp-layout built
 signoff-lp:
 	@$(call SIGNOFF_RUN,$(GLP_CONFIG),godavari_lp)
+
+# Clock tree and power of a stage: make lp-clock-power CLOCK_STAGE=4_cts CLOCK_ACTIVITY=...
+lp-clock-power:
+	$(MAKE) --no-print-directory clock-power $(GLP_FLOW_VARS)
