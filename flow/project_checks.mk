@@ -69,7 +69,8 @@ IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --netlist $(CHECKS_NE
 .PHONY: project-checks pad-list pad-list-check pad-list-check-bad idle-power-routed top-layer top-layer-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-bad \
   idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
   swap-visibility swap-visibility-bad strict-antenna strict-antenna-bad fill-rules fill-rules-bad base-layers base-layers-bad def-sums def-sums-bad \
-  placed-utilization placed-floorplan placed-floorplan-bad project-checks-125 fill-rules-125 strict-antenna-125
+  placed-utilization placed-floorplan placed-floorplan-bad project-checks-125 fill-rules-125 strict-antenna-125 \
+  project-checks-lp lp-check
 
 # Placed design: constraints, macros and supplies
 check-placed:
@@ -329,5 +330,41 @@ strict-antenna-125:
 	@$(call CHECKS_NEED,strict-antenna-125,$(CHECKS_125_FINAL)/godavari_chip.gds)
 	@$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/project_checks.mk strict-antenna \
 	  STRICT_ANTENNA_GDS=$(CHECKS_125_FINAL)/godavari_chip.gds STRICT_ANTENNA_OUT=$(CHECKS_125)/checks/strict_antenna
+
+# Low-power revision (level godavari_lp): the project checks at the frozen chip's
+# core period on the revision's own sources, synthesis and layout, with outputs in
+# its own folder. Its sources come from make lp-src, its netlist from make
+# lp-synth, its layout from the lp layout targets and its sign-off folder from
+# make signoff-lp. The routed idle power can read another sign-off folder of the
+# level through CHECKS_LP_SIGNOFF, such as a run of the power check alone.
+CHECKS_LP := $(PROJECT_ROOT)/build/godavari_lp
+CHECKS_LP_RESULTS := $(CHECKS_LP)/flow/results/ihp-sg13g2/godavari/base
+CHECKS_LP_FINAL := $(CHECKS_LP)/flow/results/final
+CHECKS_LP_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/godavari_lp
+CHECKS_LP_VARS = CHECKS_OUT=$(CHECKS_LP)/checks CHECKS_IDLE_LIMIT=16 \
+  CHECKS_DESIGN=$(CHECKS_LP)/src/design.json CHECKS_RTL_DIR=$(CHECKS_LP)/src/rtl \
+  CHECKS_NETLIST=$(CHECKS_LP)/synth/godavari_chip.v CHECKS_SDC=$(PROJECT_ROOT)/sdc/godavari_lp/func.sdc \
+  CHECKS_RESULTS=$(CHECKS_LP_RESULTS) CHECKS_FLOW_CONFIG=$(PROJECT_ROOT)/flow/config_lp.mk \
+  CHECKS_ROUTED_DEF=$(CHECKS_LP_FINAL)/godavari_chip.def TOP_LAYER_DEFS=$(CHECKS_LP_FINAL)/godavari_chip.def \
+  CHECKS_SIGNOFF_DIR=$(CHECKS_LP_SIGNOFF) \
+  CHECKS_SWAP_HOLD=1 CHECKS_SWAP_BAD_PATCH=$(CHECKS_CASES)/swap_visibility_hold_ignored.patch \
+  CHECKS_SWAP_BAD_FAULT='swap_visibility: FAIL held request with no frame in process: select 1' \
+  CHECKS_SWAP_BAD_NAME='the swap taken while held'
+
+CHECKS_LP_ALL ?= $(CHECKS_125_ALL)
+project-checks-lp:
+	@passed=0; failed=0; \
+	for step in $(CHECKS_LP_ALL); do \
+	  echo "project-checks-lp: step $$step"; \
+	  if $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/project_checks.mk $$step $(CHECKS_LP_VARS); then \
+	    passed=$$((passed+1)); echo "project-checks-lp: $$step passed"; \
+	  else failed=$$((failed+1)); echo "project-checks-lp: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# One project check of the revision: make lp-check CHECK=idle-power-routed
+lp-check:
+	@$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/project_checks.mk $(CHECK) $(CHECKS_LP_VARS)
 
 include $(PROJECT_ROOT)/tools/project_checks.mk
