@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("signoff_dir", help="sign-off folder of one level, with layout/, activity/ and power/")
 parser.add_argument("--groups", type=int, default=40, help="register groups to list")
 parser.add_argument("--candidates", type=int, default=30, help="candidate gate groups to list")
+parser.add_argument("--gates", action="store_true", help="list every clock gate with its flops and enable duty")
 parser.add_argument("--json", help="write the tables as JSON too")
 args = parser.parse_args()
 
@@ -301,6 +302,24 @@ for net, group, entry, clocked_share, duty, waste, cost in candidates[:args.cand
 print(f"\nCandidate gate groups (load duty estimated as the larger of the busiest bit's toggles and twice the mean; "
       f"a new gate costs {gate_watts * 1e6:.2f} uW at full clock, from the busy gates of this layout)\n")
 print(table(["Clock", "Group", "Flops", "Gates", "Clocked %", "Load duty %", "Saved mW", "Gate mW", "Net mW", "Sum mW"], rows))
+
+# Clock gates: registers right behind each, the parent's clocked share and the enable's duty
+if args.gates:
+    behind = collections.Counter(gate for _, (domain, level, depth, gate, net) in registers.items())
+    subtree = collections.Counter()
+    for name, (domain, level, depth, gate) in tree.items():
+        subtree[gate] += watts(name)
+    rows = []
+    for name, (domain, level, depth, gate) in sorted(tree.items()):
+        if not GATE.match(cells[name][0]):
+            continue
+        parent = activity.get(name + ".CLK", (0.0, 0.0))[0] / RATE[domain]
+        enable = activity.get(name + ".GATE", (0.0, 0.0))[1]
+        rows.append([domain, re.sub(r"\.u_cell$", "", name.replace("u_core.", "")), behind[name],
+                     f"{100 * parent:.1f}", f"{100 * enable:.2f}", fmt_mw(watts(name)), fmt_mw(subtree[name])])
+    print("\nClock gates (flops right behind the gate; parent: share of clocked edges at its clock pin; "
+          "enable: share of time the enable is high)\n")
+    print(table(["Clock", "Gate", "Flops", "Parent %", "Enable %", "Gate mW", "Tree behind mW"], rows))
 
 if args.json:
     Path(args.json).write_text(json.dumps({
