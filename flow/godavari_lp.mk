@@ -20,7 +20,7 @@ GLP_FLOW_VARS = FLOW_WORK=$(GLP_FLOW) NETLIST=$(LAYOUT_ROOT)/$(GLP_SYNTH_DIR)/go
   LAYOUT_PICTURE=$(LAYOUT_ROOT)/doc/layout_lp.png
 
 .PHONY: lp-src lp-synth lp-sdc-check lp-paths lp-place lp-cts lp-grt lp-route lp-finish lp-picture \
-  lp-layout lp-early lp-bench lp-function lp-units lp-equivalence-placed lp-clock-power signoff-lp
+  lp-layout lp-early lp-bench lp-function lp-units lp-equivalence-placed lp-clock-power lp-gate-enables signoff-lp
 
 # The frozen sources with the late change's, the swap hold's and the revision's
 # patches, built again only when their content changed
@@ -94,3 +94,16 @@ signoff-lp:
 # Clock tree and power of a stage: make lp-clock-power CLOCK_STAGE=4_cts CLOCK_ACTIVITY=...
 lp-clock-power:
 	$(MAKE) --no-print-directory clock-power $(GLP_FLOW_VARS)
+
+# Worst enable path into the clock gates in func and bist, at the slow corner of
+# a sign-off folder's routed layout: make lp-gate-enables GATE_ENABLES_FOLDER=build/signoff/godavari_lp
+GATE_ENABLES_FOLDER ?= $(SIGNOFF_OUT)/godavari_lp
+lp-gate-enables:
+	@mkdir -p $(GLP_DIR)/checks/gate_enables
+	@for mode in func bist; do \
+	  GODAVARI_SDC_DIR=$(GLP_SDC_DIR) GATE_ENABLES_MODE=$$mode GATE_ENABLES_DEF=$(GATE_ENABLES_FOLDER)/layout/final.def \
+	    GATE_ENABLES_SPEF=$(GATE_ENABLES_FOLDER)/parasitics/slow_1p08V_125C.spef \
+	    openroad -exit -threads 4 $(LAYOUT_ROOT)/flow/gate_enables.tcl > $(GLP_DIR)/checks/gate_enables/$$mode.log 2>&1 || \
+	    { echo "lp-gate-enables: FAIL in $$mode, log in $(GLP_DIR)/checks/gate_enables/$$mode.log"; exit 1; }; \
+	  grep '^gate_enables:' $(GLP_DIR)/checks/gate_enables/$$mode.log; \
+	done
