@@ -53,13 +53,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Full sign-off of the four levels from a clean checkout, outside CI. The frozen
-# layout and the 125 MHz grade's layout go to GDS side by side first. The frozen
-# sign-off then runs beside the later layouts: the late change as an ECO on the
-# frozen routed database, and the swap hold as a metal-only ECO on the late
-# change's. The sign-offs of the two ECO levels and of the grade follow as job
-# slots free up, and the project's own checks of every level close the run. Each
-# sign-off writes its log beside its folder.
+# Full sign-off of the five levels from a clean checkout, outside CI. The frozen
+# layout, the 125 MHz grade's layout and the low-power revision's layout go to
+# GDS two at a time first. The frozen sign-off then runs beside the later
+# layouts: the late change as an ECO on the frozen routed database, and the swap
+# hold as a metal-only ECO on the late change's. The sign-offs of the two ECO
+# levels, the grade and the revision follow as job slots free up, and the
+# project's own checks of every level close the run. Each sign-off writes its
+# log beside its folder.
 # Two sign-offs side by side peaked at about 42 GB (run 10), so only one runs at a
 # time where less memory is available when the sign-offs start.
 SIGNOFF_ECO_CONFIG := signoff/godavari_eco.toml
@@ -77,15 +78,16 @@ frozen-layout:
 
 signoff:
 	@echo "signoff: layouts started at $$(date -u +%H:%M)"
-	$(MAKE) -j2 frozen-layout g125-layout
+	$(MAKE) -j2 frozen-layout g125-layout lp-layout
 	@echo "signoff: layouts ended at $$(date -u +%H:%M)"
 	status=0; available=$$(awk '/MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
 	if [ $$available -ge $(SIGNOFF_SIDE_BY_SIDE_GB) ]; then jobs=2; else jobs=1; fi; \
 	echo "signoff: $$available GB of memory available, $$jobs job(s) at a time"; \
-	$(MAKE) -k -j$$jobs signoff-frozen signoff-eco signoff-eco2 signoff-125 || status=1; \
+	$(MAKE) -k -j$$jobs signoff-frozen signoff-eco signoff-eco2 signoff-125 signoff-lp || status=1; \
 	echo "signoff: project checks started at $$(date -u +%H:%M)"; \
 	$(MAKE) project-checks || status=1; \
 	$(MAKE) project-checks-125 || status=1; \
+	$(MAKE) project-checks-lp || status=1; \
 	echo "signoff: ended at $$(date -u +%H:%M)"; \
 	exit $$status
 

@@ -13,6 +13,8 @@ parser.add_argument("signoff_dir", help="sign-off folder of one level, with layo
 parser.add_argument("--groups", type=int, default=40, help="register groups to list")
 parser.add_argument("--candidates", type=int, default=30, help="candidate gate groups to list")
 parser.add_argument("--gates", action="store_true", help="list every clock gate with its flops and enable duty")
+parser.add_argument("--before", help="another sign-off folder of the same function, for the power of each gate's "
+                    "registers before and now, summed over the instances of each gate")
 parser.add_argument("--json", help="write the tables as JSON too")
 args = parser.parse_args()
 
@@ -304,22 +306,72 @@ print(f"\nCandidate gate groups (load duty estimated as the larger of the busies
 print(table(["Clock", "Group", "Flops", "Gates", "Clocked %", "Load duty %", "Saved mW", "Gate mW", "Net mW", "Sum mW"], rows))
 
 # Clock gates: registers right behind each, the parent's clocked share and the enable's duty
+def register_key(name):
+    """Register name without the cell suffix, the DC fraction bytes as bits of the fraction."""
+    name = name.split("$")[0]
+    match = re.match(r"(.*)\.g_fraction_byte\[(\d)\]\.fraction_byte\[(\d)\]$", name)
+    if match:
+        return f"{match.group(1)}.local_fraction[{8 * int(match.group(2)) + int(match.group(3))}]"
+    for pattern, replacement in ((r"\.g_length\[(\d)\]\.buffer_length\[", r".length[\1]["),
+                                 (r"\.g_length\[(\d)\]\.buffer_ethercat$", r".ethercat[\1]"),
+                                 (r"\.g_local_addr\[(\d)\]\.addr\[", r".local_addr[\1]["),
+                                 (r"\.g_tx_fifo\[(\d)\]\.word\[", r".tx_fifo[\1][")):
+        name = re.sub(pattern, replacement, name)
+    return name
+
+
 if args.gates:
-    behind = collections.Counter(gate for _, (domain, level, depth, gate, net) in registers.items())
-    subtree = collections.Counter()
-    for name, (domain, level, depth, gate) in tree.items():
-        subtree[gate] += watts(name)
-    rows = []
+    before = {}
+    before_instances = set()
+    if args.before:
+        before_file = Path(args.before) / "power" / "instances.tsv"
+        if not before_file.is_file():
+            sys.exit(f"power_breakdown: FAIL, {before_file} is missing")
+        with before_file.open() as table_file:
+            table_file.readline()
+            for line in table_file:
+                fields = line.rstrip("\n").split("\t")
+                before[register_key(fields[0])] = float(fields[-1])
+                before_instances.add(fields[0].replace("\\", ""))
+    behind = collections.defaultdict(list)
+    for name, (domain, level, depth, gate, net) in registers.items():
+        behind[gate].append(name)
+    kinds = collections.OrderedDict()
     for name, (domain, level, depth, gate) in sorted(tree.items()):
         if not GATE.match(cells[name][0]):
             continue
-        parent = activity.get(name + ".CLK", (0.0, 0.0))[0] / RATE[domain]
-        enable = activity.get(name + ".GATE", (0.0, 0.0))[1]
-        rows.append([domain, re.sub(r"\.u_cell$", "", name.replace("u_core.", "")), behind[name],
-                     f"{100 * parent:.1f}", f"{100 * enable:.2f}", fmt_mw(watts(name)), fmt_mw(subtree[name])])
-    print("\nClock gates (flops right behind the gate; parent: share of clocked edges at its clock pin; "
-          "enable: share of time the enable is high)\n")
-    print(table(["Clock", "Gate", "Flops", "Parent %", "Enable %", "Gate mW", "Tree behind mW"], rows))
+        kind = re.sub(r"_\d+\.", "_N.", re.sub(r"\[\d+\]", "[k]", name.replace("u_core.", "").replace(".u_cell", "")))
+        entry = kinds.setdefault(kind, {"domain": domain, "gates": 0, "flops": 0, "parent": 0.0, "enable": 0.0,
+                                        "before": 0.0, "now": 0.0, "gate_w": 0.0, "missing": 0, "new": 0})
+        entry["new"] += 1 if args.before and name not in before_instances else 0
+        entry["gates"] += 1
+        entry["flops"] += len(behind[name])
+        entry["parent"] += activity.get(name + ".CLK", (0.0, 0.0))[0] / RATE[domain]
+        entry["enable"] += activity.get(name + ".GATE", (0.0, 0.0))[1]
+        entry["gate_w"] += watts(name)
+        for register in behind[name]:
+            entry["now"] += watts(register)
+            if args.before:
+                if register_key(register) in before:
+                    entry["before"] += before[register_key(register)]
+                else:
+                    entry["missing"] += 1
+    rows = []
+    for kind, entry in kinds.items():
+        count = entry["gates"]
+        row = [entry["domain"], kind, count, entry["flops"], f"{100 * entry['parent'] / count:.1f}",
+               f"{100 * entry['enable'] / count:.2f}", fmt_mw(entry["gate_w"]), fmt_mw(entry["now"])]
+        if args.before:
+            row += ["new" if entry["new"] == count else ("some new" if entry["new"] else "kept"),
+                    fmt_mw(entry["before"]), entry["missing"]]
+        rows.append(row)
+    headers = ["Clock", "Gate", "Gates", "Flops", "Parent %", "Enable %", "Gate mW", "Registers now mW"]
+    if args.before:
+        headers += ["Gate before", "Registers before mW", "Unmatched"]
+    print("\nClock gates, summed over the instances of each (flops right behind the gates; parent: share of clocked "
+          "edges at the gate's clock pin; enable: share of time the enable is high; registers: their own power "
+          "now and, where another folder is given, in that one)\n")
+    print(table(headers, rows))
 
 if args.json:
     Path(args.json).write_text(json.dumps({
