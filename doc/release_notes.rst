@@ -1,6 +1,37 @@
 Godavari-BRC release notes
 ==========================
 
+Release 1.3, in preparation
+---------------------------
+
+Release 1.3 adds the low-power revision, ``godavari_lp``, at the same
+117.5 MHz and with release 1.1's function (*Godavari-BRC low-power
+revision*). It is pin-compatible with the released chip: the same package,
+die, pad ring, pad order and SRAM sites, the same registers and the same
+counts in core cycles. It is a full-mask layout of its own in which
+``CYCLE_AGE`` and ``SWAP_HOLD`` are ordinary logic and every register is on
+the scan chains.
+
+- 129 new clock gates over register groups that load rarely, each enabled
+  exactly by its group's load condition, with the group's load mux removed.
+- Clock tree settings for power: the tree builder spaces its own cells and
+  uses no 16x cells.
+- The power on the workload falls from 13.31 mW (``godavari_eco2``) to
+  9.28 mW, with the routed idle share at 15.99% of the full load.
+
+The revision has been signed off on its own (run 23): SIGNOFF OPEN on the
+top-layer tool row alone, 28 checks passed. The four released levels and the
+grade are unchanged.
+
+Open in release 1.3 so far:
+
+* The release run, one clean ``make signoff`` of all five levels with the
+  DEF sums of the four earlier levels compared, has not run.
+* The routed idle share of ``godavari_lp`` has no margin against its 16% bar.
+* Eight of the new gates pass every bench with their enable held high, and
+  ``godavari_lp`` has seven mutant survivors, two more than the released
+  levels.
+
 Release 1.2.1
 -------------
 

@@ -164,15 +164,15 @@ the window and their saving smaller.
 Sum against the target
 ----------------------
 
-==============================================  =======
-Source                                          mW
-==============================================  =======
-register-group gates (40 groups)                3.0
-tree settings (no fixed distance, no 16x cells) 1.0
-sum                                             4.0
-needed from ``godavari_eco2`` (13.31 to 10.6)   2.7
-needed from the revision's first layout (13.68) 3.1
-==============================================  =======
+=================================================  =======
+Source                                             mW
+=================================================  =======
+register-group gates (40 groups)                   3.0
+tree settings (no fixed distance, no 16x cells)    1.0
+sum                                                4.0
+needed from ``godavari_eco2`` (13.31 to 10.6)      2.7
+needed from the revision's first layout (13.68)    3.1
+=================================================  =======
 
 The sum exceeds the cut needed by about 0.9 mW, so the revision takes the
 gates and the tree settings together, largest savings first. The group

@@ -306,3 +306,39 @@ decided something.
      - 0
      - 0
      - same figures as run 17; bench, gate simulation, coverage and mutants pass at 8.0 ns; DEF byte-equal
+   * - 20 power breakdown of ``godavari_eco2`` (run 19's folder) and the revision's first layout, frozen function
+     - 656b919
+     - GDS, power and IR
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 13.306 mW split by part; first layout 13.682 mW; tree settings -1.0 mW at CTS (estimate); 40 candidate groups 3.0 mW
+   * - 21 ``godavari_lp``, 117 register-group gates
+     - c69e1d1
+     - GDS, power and IR
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 9.036 mW; idle 17.8% of full load, over 16%
+   * - 22 ``godavari_lp``, a gate for each byte of the DC time fraction
+     - 252f768
+     - GDS, power, IR and timing
+     - 0.158
+     - 0
+     - 0.042
+     - 0
+     - 
+     - 9.283 mW; idle 15.99%
+   * - 23 ``godavari_lp`` sign-off of run 22's layout, SIGNOFF OPEN on the tool row alone
+     - f5eb166
+     - GDS, sign-off
+     - 0.158
+     - 0
+     - 0.042
+     - 0
+     - 0
+     - 9.283 mW; idle 15.99%; 26/30 and 17/20 mutants; 99.41/98.35%; 53,088 cells

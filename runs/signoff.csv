@@ -79,3 +79,23 @@ godavari_eco2,setup_slack_ns,0.269745
 godavari_eco2,synth_cells,55435
 godavari_eco2,timed_endpoints,120914
 godavari_eco2,wire_length_um,5.35854e+06
+godavari_lp,bench_cycles,183792
+godavari_lp,bench_full_end_ns,1.43805e+06
+godavari_lp,bench_full_start_ns,181893
+godavari_lp,bench_idle_end_ns,1.51887e+06
+godavari_lp,bench_idle_start_ns,1.47887e+06
+godavari_lp,bench_trunk_process_cycles,547
+godavari_lp,cell_area_um2,1.36898e+06
+godavari_lp,core_area_um2,3.4027e+06
+godavari_lp,die_area_um2,6.60696e+06
+godavari_lp,excepted_endpoints,21990
+godavari_lp,exceptions,18
+godavari_lp,hold_slack_ns,0.041598
+godavari_lp,max_delays_ns,28.5106
+godavari_lp,multicycles,118
+godavari_lp,period_ns,8.5106
+godavari_lp,power_mw,9.28344
+godavari_lp,setup_slack_ns,0.157721
+godavari_lp,synth_cells,53088
+godavari_lp,timed_endpoints,121432
+godavari_lp,wire_length_um,5.03136e+06
