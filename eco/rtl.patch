@@ -8,7 +8,7 @@ frozen selection, which reads 0 there, and godavari_core
 wires the two new signals. Apply with patch -p1 from the repository root.
 
 diff --git a/rtl/branch_engine.sv b/rtl/branch_engine.sv
-index e656203..c296f11 100644
+index 8e669f0..1c9eaec 100644
 --- a/rtl/branch_engine.sv
 +++ b/rtl/branch_engine.sv
 @@ -23,6 +23,7 @@ module branch_engine #(
@@ -19,7 +19,7 @@ index e656203..c296f11 100644
  
    // frame to mac_tx
    output logic        tx_valid,
-@@ -135,6 +136,7 @@ module branch_engine #(
+@@ -136,6 +137,7 @@ module branch_engine #(
    // End the cycle once sent and decided, with no bank access in flight
    assign finish = cycle_active && tx_sent && !awaiting && !bank_en;
    assign clean = return_done && return_clean;

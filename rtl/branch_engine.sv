@@ -84,6 +84,7 @@ module branch_engine #(
   logic [7:0]  data_byte;
   logic        data_end;
   logic [10:0] length;
+  logic [31:0] address;
   logic [10:0] header_length;
   logic [9:0]  words_total;
 
@@ -144,15 +145,24 @@ module branch_engine #(
     if (!rst_n) begin
       ready <= 1'b0;
       cycle_active <= 1'b0;
-      swap_request <= 1'b0;
     end else begin
       ready <= 1'b1;
-      swap_request <= finish && clean;
       if (start) begin
         cycle_active <= 1'b1;
       end else if (finish) begin
         cycle_active <= 1'b0;
       end
+    end
+  end
+
+  // Request the swap of a clean cycle
+  // The request stays out of the software reset, because the cycle-end check
+  // has already counted the cycle when a reset follows in the next cycle.
+  always_ff @(posedge gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      swap_request <= 1'b0;
+    end else begin
+      swap_request <= finish && clean;
     end
   end
 
@@ -167,10 +177,11 @@ module branch_engine #(
     end
   end
 
-  // Hold the frame length for the whole cycle
+  // Hold the frame length and address for the whole cycle
   always_ff @(posedge gclk) begin
     if (start) begin
       length <= frame_length;
+      address <= logical_address;
     end
   end
 
@@ -191,10 +202,10 @@ module branch_engine #(
       5'd15: header_byte = {5'b00010, header_length[10:8]};
       5'd16: header_byte = 8'h0C;
       5'd17: header_byte = cycle_number;
-      5'd18: header_byte = logical_address[7:0];
-      5'd19: header_byte = logical_address[15:8];
-      5'd20: header_byte = logical_address[23:16];
-      5'd21: header_byte = logical_address[31:24];
+      5'd18: header_byte = address[7:0];
+      5'd19: header_byte = address[15:8];
+      5'd20: header_byte = address[23:16];
+      5'd21: header_byte = address[31:24];
       5'd22: header_byte = length[7:0];
       5'd23: header_byte = {5'd0, length[10:8]};
       default: header_byte = 8'h00;

@@ -160,6 +160,7 @@ module trunk_buffers (
   logic        rx_start;
   logic        rx_start_buffer;
   logic        rx_complete_word;
+  logic        rx_overtake;
 
   assign rx_start = rx_valid && rx_first;
   assign rx_start_buffer = rx_active ? rx_buffer : (is_free[0] && is_free[1]) ? (tx_active && !tx_buffer) : is_free[1];
@@ -192,6 +193,12 @@ module trunk_buffers (
   assign tx_inflight = 2'(read_pipe[0]) + 2'(read_pipe[1]) + 2'(read_pipe[2]);
   assign guard_block = tx_active && tx_buffer == rx_buffer && tx_read_addr <= tx_last_word && tx_read_addr <= pending_addr;
   assign rx_request = pending_valid && !guard_block;
+
+  // Drop a frame that catches up with the transmitter
+  // A frame received into a buffer that the transmitter still reads waits
+  // for each read, and a second word completed behind a held one would be
+  // lost, so the frame is given up and its buffer goes back to the receiver.
+  assign rx_overtake = rx_complete_word && pending_valid && guard_block;
   assign tx_request = tx_active && tx_read_addr <= tx_last_word && 3'(tx_count) + 3'(tx_inflight) < 3'd2;
 
   for (genvar b = 0; b < 2; b++) begin : g_grant
@@ -221,12 +228,15 @@ module trunk_buffers (
       end else begin
         case (owner[b])
           EMPTY: begin
-            if (rx_start && !rx_active && |is_free && rx_start_buffer == 1'(b)) begin
+            // A frame that ends on its first byte is never good and takes no buffer
+            if (rx_start && !rx_last && !rx_active && |is_free && rx_start_buffer == 1'(b)) begin
               owner[b] <= FILL;
             end
           end
           FILL: begin
-            if (rx_valid && rx_last && rx_active && rx_buffer == 1'(b) && !rx_good) begin
+            if (rx_overtake && rx_buffer == 1'(b)) begin
+              owner[b] <= EMPTY;
+            end else if (rx_valid && rx_last && rx_active && rx_buffer == 1'(b) && !rx_good) begin
               owner[b] <= EMPTY;
             end else if (rx_closing && !pending_valid && rx_buffer == 1'(b)) begin
               owner[b] <= CHECKED;
@@ -297,7 +307,7 @@ module trunk_buffers (
     end else begin
       frame_checked <= 1'b0;
       rx_error <= 1'b0;
-      rx_drop <= rx_start && !rx_active && !(|is_free);
+      rx_drop <= (rx_start && !rx_active && !(|is_free)) || rx_overtake;
 
       // Start or drop a frame
       if (rx_start && (rx_active || |is_free)) begin
@@ -343,6 +353,14 @@ module trunk_buffers (
         rx_closing <= 1'b0;
         frame_checked <= 1'b1;
         checked_buffer <= rx_buffer;
+      end
+
+      // Give up a frame that caught up
+      if (rx_overtake) begin
+        rx_active <= 1'b0;
+        rx_closing <= 1'b0;
+        rx_error <= 1'b0;
+        pending_valid <= 1'b0;
       end
     end
   end
@@ -489,7 +507,7 @@ module trunk_buffers (
   assign bist_rdata = {capture[1], capture[0]};
 
   // Protocol checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(rx_complete_word && pending_valid && rx_grant == 2'b00));
+  assert property (@(posedge clk) disable iff (!rst_n) !rx_overtake || (tx_active && tx_buffer == rx_buffer));
   assert property (@(posedge clk) disable iff (!rst_n) !(tx_push && tx_count == 2'd2));
   assert property (@(posedge clk) disable iff (!rst_n) !(buffer_en && !processing));
 
