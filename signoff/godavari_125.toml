@@ -72,7 +72,7 @@ driver = "sg13g2_buf_4"
 # Output pads against the board
 [[timing.macro_pin]]
 name = ["u_pad_trunk_txd_*/pad", "u_pad_trunk_tx_en/pad", "u_pad_branch*_txd_*/pad", "u_pad_branch*_tx_en/pad", "u_pad_sync_*/pad", "u_pad_led_link_*/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad", "u_pad_mdc/pad", "u_pad_mdio/pad"]
-reason = "the output pads' Liberty limit of about 2 pF lies below the 10 pF board load that the specification sets, while their delay tables reach 30 pF"
+reason = "the output pads' Liberty limit of about 2 pF lies below the 10 pF board load that the specification sets, while their delay tables reach 15 pF (10 pF for mdio), which bounds the board load that the timing covers"
 
 # Scan lockup latches between tree branches of large skew
 [[allow]]
@@ -90,17 +90,17 @@ from = ["u_core.core_busy", "u_core.ref_busy", "u_core.port_release",
         "u_core.u_dc_unit_*.u_write_queue.read_gray", "u_core.u_dc_unit_*.u_write_queue.write_gray",
         "u_core.u_dc_unit_*.u_write_queue.read_flush", "u_core.u_dc_unit_*.u_write_queue.write_flush",
         "u_core.u_dc_unit_*.u_write_queue.read_peer_held", "u_core.u_dc_unit_*.u_write_queue.write_peer_held",
-        "u_core.u_dc_unit_*.rx_capture", "u_core.u_dc_unit_*.rx_captured",
-        "u_core.u_dc_unit_*.tx_capture", "u_core.u_dc_unit_*.tx_captured",
+        "u_core.u_dc_unit_*.rx_captured", "u_core.u_dc_unit_*.tx_captured",
         "u_core.u_dc_unit_*.trunk_captured", "u_core.u_dc_unit_*.sync_out"]
-reason = "Gray pointers, flush and peer-held levels of the byte FIFOs, the clock wake levels, and the DC capture toggles and SYNC level, each through a two-stage synchronizer"
+reason = "Gray pointers, flush and peer-held levels of the byte FIFOs, the clock wake levels, and the DC capture toggles and SYNC level, each single bit through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_trunk_rx_fifo.g_entry[*].word", "u_core.u_trunk_tx_fifo.g_entry[*].word",
         "u_core.u_branch_rx_fifo_*.g_entry[*].word", "u_core.u_branch_tx_fifo_*.g_entry[*].word",
-        "u_core.u_dc_unit_*.u_write_queue.g_entry[*].word", "u_core.u_dc_unit_*.trunk_capture"]
-reason = "FIFO words read only behind the synchronized Gray write pointer, and the trunk time capture loaded only after its synchronized toggle"
+        "u_core.u_dc_unit_*.u_write_queue.g_entry[*].word", "u_core.u_dc_unit_*.trunk_capture",
+        "u_core.u_dc_unit_*.tx_capture", "u_core.u_dc_unit_*.rx_capture"]
+reason = "FIFO words read only behind the synchronized Gray write pointer, and the 64-bit trunk, transmit and receive time captures, held in ref_clk and loaded into core_clk registers only after their synchronized toggles"
 
 [[crossing]]
 scheme = "reset"
