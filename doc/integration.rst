@@ -350,9 +350,9 @@ SDC        constraints                                     ``func``, ``shift`` a
                                                            ``bist``
 =========  ==============================================  ==============================
 
-The corners are those of "Supplies". The slow corner takes the largest wire
-parasitics, the typical corner the nominal ones and the fast corner the
-smallest.
+The corners are those of "Supplies". The views extract every corner with the
+one nominal RC corner of the kit's rules file, so the SPEF and the Liberty
+model of every corner carry the nominal wire parasitics.
 
 What was not checked
 --------------------
@@ -376,8 +376,12 @@ Some checks were left out or cannot see part of the chip:
   layouts (``make strict-antenna``), found no item in 31 rules (runs 09,
   11 and 12).
 * The output pads' Liberty files limit their load to about 2 pF, below the
-  10 pF of the board. Their delay tables reach 30 pF, so the sign-off times
-  them at 10 pF from the tables and waives that limit for every output pad.
+  10 pF of the board. The delay tables of ``sg13g2_IOPadOut16mA`` reach
+  15 pF and those of ``sg13g2_IOPadInOut16mA`` (``mdio``) 10 pF, so the
+  sign-off times the pads at their board load from the tables and waives that
+  limit for every output pad. The largest board load that the timing covers
+  is therefore 15 pF, and 10 pF on ``mdio`` with the pad's own 0.27 pF
+  included.
 * Static drop figures exist for VDD and VSS only. The I/O rails IOVDD and
   IOVSS were not analysed.
 * No test patterns were generated and no fault coverage was measured. The

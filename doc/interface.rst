@@ -75,8 +75,9 @@ after it. Outputs change on the rising edge of ``ref_clk`` and are valid 2 to
 pair first. A frame on receive is the time ``crs_dv`` is high, led by any number
 of preamble di-bits (``01``) and the start-of-frame delimiter (last di-bit
 ``11``). A receive frame during which ``rx_er`` is high at any ``ref_clk`` edge
-is an errored frame. A single low ``crs_dv`` sample on the first di-bit of a
-nibble inside a frame is data, because a PHY toggles ``crs_dv`` there while its
+is an errored frame, and so is one with ``rx_er`` high at the first ``ref_clk``
+edge after its last di-bit, where ``crs_dv`` is already low. A single low
+``crs_dv`` sample on the first di-bit of a nibble inside a frame is data, because a PHY toggles ``crs_dv`` there while its
 FIFO drains at the end of a frame. On transmit, ``tx_en`` is high from the first preamble
 di-bit (7 bytes of 0x55, then 0xD5) to the last FCS di-bit, and at least 12 byte
 times (96 bit times) separate two frames.
@@ -168,10 +169,16 @@ Receive checks
 A trunk frame is stored whole in one of two frame buffers. When its last byte
 arrives the chip checks it. A frame with a bad FCS, shorter than 64 bytes or
 longer than 1,518 bytes (FCS included), or errored by ``rx_er``, is dropped and
-counts in ``TRUNK_RX_ERRORS``. A frame that starts while neither buffer is free
-to receive is dropped whole and counts in ``TRUNK_RX_DROPS`` only. Every other
-frame is returned on ``trunk_txd`` with the same length and a new FCS, in the
-order received.
+counts in ``TRUNK_RX_ERRORS``. A frame that finds neither buffer free when its
+first byte after the start-of-frame delimiter reaches the buffers (within 21
+core cycles of the ``ref_clk`` edge that samples that byte's last di-bit) is
+dropped whole and counts in ``TRUNK_RX_DROPS`` only, so a buffer that comes free
+during the preamble takes the frame. A frame that catches up with the
+transmitter's reads is dropped whole in the same way (see Frame buffers and
+overload). A carrier event that ends before the first
+whole byte after the start-of-frame delimiter is no frame. It takes no buffer
+and counts nowhere. Every other frame is returned on ``trunk_txd`` with the
+same length and a new FCS, in the order received.
 
 A frame whose EtherType is not 0x88A4 or whose EtherCAT type is not 1 is
 returned unchanged. Otherwise the chip processes its datagrams in order,
@@ -202,7 +209,7 @@ also ends after a datagram whose more-follows bit is 0.
    * - FPRD, FPWR, FPRW
      - 4, 5, 6
      - register read, write, read then write, if ADP equals ``STATION_ADDRESS``
-     - +1 read, +1 write, +3 read-write
+     - +1 read, +1 write, +3 read-write (+1 for the read part, +2 for the write part)
    * - BRD, BWR, BRW
      - 7, 8, 9
      - register access as above for every ADP; reads OR the register into the data
@@ -210,7 +217,7 @@ also ends after a datagram whose more-follows bit is 0.
    * - LRD, LWR, LRW
      - 10, 11, 12
      - logical access through the window table
-     - +1 read, +1 write, +3 read-write
+     - +1 read, +1 write, +3 read-write (+1 for the read part, +2 for the write part)
    * - all others
      - 
      - none, datagram left unchanged
@@ -223,9 +230,10 @@ arrived. The read part of a datagram counts in the WKC when the chip answered
 it, which every register datagram that reaches the chip with L greater than 0
 does. The write part counts when at least one of its bytes was accepted by a
 writable register: a read-only or unlisted register never accepts, and a DC
-register accepts only while its unit takes writes (see Distributed clocks).
-Register bytes at ADO + i of 0x1000 or more read zero and ignore writes. The
-address field, the index and the interrupt field are never changed.
+register accepts only while its unit takes writes (see Distributed clocks). A
+byte of a writable register counts as accepted even where it holds no listed
+bit. Register bytes at ADO + i of 0x1000 or more read zero and ignore writes.
+The address field, the index and the interrupt field are never changed.
 
 Logical datagrams
 ~~~~~~~~~~~~~~~~~
@@ -261,16 +269,23 @@ Frame buffers and overload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chip has two frame buffers. A buffer passes from the receiver to processing
-at the FCS check, to the transmitter after processing, and back to the receiver
-once the transmitter has read its first two words. Frames are returned in the
-order received. Back-to-back frames of one size are accepted at line rate.
+when the engine takes its frame, to the transmitter after processing, and back
+to the receiver once the transmitter has read its first two words. A frame
+received into a buffer that the transmitter is still reading is written behind
+the reads. The transmitter can lag by up to about 2 us at the start of a frame,
+while the bytes ahead of it in the transmit path leave the chip, so a frame
+that arrives then can catch up with the reads. A frame that completes a word
+while the word before it still waits for its read is dropped whole and counts
+in ``TRUNK_RX_DROPS``. Frames are returned in the order received. Back-to-back
+frames of one size are accepted at line rate.
 
 A long frame holds the transmitter for up to 122 us. Short frames that arrive
 during that time fill the second buffer and then the first one again as soon as
-the long frame's transmission has started, and every further frame that starts
-while both buffers are taken is dropped. The master must therefore not send more
-than one frame behind a frame that is still being returned. Frames that the chip
-returns are never corrupted by overload, and the drop is counted.
+the long frame's transmission has started, and every further frame that finds
+both buffers taken when its first byte reaches them is dropped (see Receive
+checks). The master must therefore not send more than one frame behind a frame
+that is still being returned. Frames that the chip returns are never corrupted
+by overload, and the drop is counted.
 
 Process image and swap
 ----------------------
@@ -283,10 +298,17 @@ At the end of a clean cycle of branch K the two banks swap: the select toggles,
 so the inputs that the cycle received become visible to trunk reads and the
 outputs that the master wrote go out in the next cycle. With no trunk frame in
 process the swap is visible to trunk reads within 6 core cycles of the
-cycle-end check. A trunk frame is in process from its FCS check until its last
-datagram has been processed. While one is, the swap waits for its end, so every
-frame sees one image from its first datagram to its last. A dirty cycle leaves
-the banks as they are.
+cycle-end check. A trunk frame is in process from the moment the engine takes
+it, which is its FCS check unless the frame before it is still in process or
+its buffer is still being read for an earlier response, until its last datagram
+has been processed. While one is, the swap waits for its end, so every frame
+sees one image from its first datagram to its last. A dirty cycle leaves the
+banks as they are.
+
+The cycle-end check and the FCS check of a trunk frame follow their frames'
+last di-bits by the same latency. A trunk frame that ends in the same
+``ref_clk`` cycle as the returning frame, or later, therefore sees the new
+image, and one that ends earlier and is taken at its FCS check sees the old.
 
 The master must write every output area in every cycle, because nothing is
 copied between the banks.
@@ -322,16 +344,20 @@ conditions unmet is skipped. The frame sent is:
    * - padding
      - zeros up to 60 bytes, then the FCS
 
+``FRAME_LENGTH`` and ``BRANCH_LOGICAL_ADDRESS`` are taken at the start of each
+cycle, so the frame carries the length and the whole address that held then.
+L = 0 sends a datagram without data.
+
 Return and cycle end
 ~~~~~~~~~~~~~~~~~~~~
 
 The devices on the ring process the frame and return it to the branch's
 receive pins. A received frame is the branch's returning frame if it starts
 while the cycle waits for its return, its EtherType is 0x88A4, its first
-datagram is LRW and its index equals the current cycle number. Every other
-frame, a late return of an earlier cycle included, is discarded and has no
-effect. ``FRAME_LENGTH`` is taken at the start of each cycle, and L = 0 sends a
-datagram without data.
+datagram is LRW and its index equals the current cycle number. A cycle waits
+for its return from its start, so a ring that returns the frame while the chip
+is still sending it is served. Every other frame, a late return of an earlier
+cycle included, is discarded and has no effect.
 
 Data bytes ``INPUT_START`` to ``INPUT_START + INPUT_LENGTH - 1`` of the
 returning frame that lie below L are written into the same positions of the
@@ -340,8 +366,12 @@ when the returning frame has a good FCS, no ``rx_er``, the length that was sent
 (max(28 + L, 60) + 4 bytes), and a WKC equal to ``EXPECTED_WKC``. It is dirty
 otherwise, and also when no returning frame has ended within ``TIMEOUT`` x 128
 core cycles of the start of the cycle (the first byte handed to the transmit
-MAC). The swap follows the check by two core cycles, and a cycle event that
-comes while the swap is requested or pending is skipped.
+MAC). A ``TIMEOUT`` shorter than the time to send the cyclic frame ends the
+cycle as timed out once the frame has been sent. Like ``FRAME_LENGTH``,
+``TIMEOUT`` is taken at the start of each cycle, while ``INPUT_AREA`` applies to
+each input byte as it arrives and ``EXPECTED_WKC`` to the cycle-end check. The
+swap follows the check by two core cycles, and a cycle event that comes while
+the swap is requested or pending is skipped.
 
 The cycle number, the cycle counters, the last-clean flag and ``led_link``
 survive a software reset and the BIST hold, so the number of a cut-off cycle is
@@ -368,13 +398,15 @@ drives ``sync[K]`` high for ``PULSE_WIDTH`` ``ref_clk`` cycles (at least 1) and
 raises a cycle event for branch K. The next SYNC time is then ``SYNC_START``
 plus ``SYNC_PERIOD``, and so on. An offset write that moves system time past
 one or more SYNC times gives one pulse for each, one after the other, each
-``PULSE_WIDTH`` long with one low cycle between them, and a jump backward
-repeats none. Writing ``SYNC_START`` sets the next SYNC time. System time has
-reached a SYNC time when their difference, taken as a signed 64-bit number, is 0
-or more, and ``sync`` rises at the edge after that cycle. A ``SYNC_PERIOD`` of 0
-gives a single pulse, armed again by the next ``SYNC_START`` write, and a
-``PULSE_WIDTH`` of 0 counts as 1. ``SYNC_START`` resets to 0, so write it before
-``SYNC_ENABLE``, or the unit catches up from time 0.
+``PULSE_WIDTH`` long with at least one low cycle between them, one more for
+each register write that takes effect or time that is captured in that gap,
+and a jump backward repeats none. Writing ``SYNC_START`` sets the next SYNC
+time. System time has reached a SYNC time when their difference, taken as a
+signed 64-bit number, is 0 or more, and ``sync`` rises at the edge after that
+cycle. A ``SYNC_PERIOD`` of 0 gives a single pulse, armed again by the next
+``SYNC_START`` write, and a ``PULSE_WIDTH`` of 0 counts as 1. ``SYNC_START``
+resets to 0, so write it before ``SYNC_ENABLE``, or the unit catches up from
+time 0.
 
 Timestamps
 ~~~~~~~~~~
@@ -382,7 +414,8 @@ Timestamps
 ``TX_TIMESTAMP`` is the system time at the ``ref_clk`` edge where branch K's
 ``tx_en`` rises. ``RX_TIMESTAMP`` is the system time at the edge where the
 start-of-frame delimiter of a frame received on branch K ends. Both are exact
-to one ``ref_clk`` cycle (20 ns).
+to one ``ref_clk`` cycle (20 ns). ``RX_TIMESTAMP`` also takes a frame that
+starts while the branch is in software reset, which the port drops.
 
 Register writes and reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,7 +435,9 @@ that frame's start of frame on ``trunk_rxd``, the edge where its start-of-frame
 delimiter ends, as for ``RX_TIMESTAMP`` (to one ``ref_clk`` cycle), also when
 the next frame has already started. Timestamps read in one frame are the
 ones of the last branch frames that started before that frame's processing
-began. Configuration registers read back the last value written.
+began. Configuration registers read back the last value written. A read of a
+DC register returns the bytes last written, also those of a write that has not
+taken effect yet.
 
 MDIO
 ----
@@ -436,7 +471,7 @@ Resets
      - its DC unit, its bank select and pending swap, its image banks and registers
    * - BIST request (``scan_en`` 1 with ``test_mode`` 0)
      - holds every engine, MAC and port in reset; on release the memory clear runs again
-     - registers, DC units
+     - registers, counters included, DC units, bank selects and the MDIO master, so an MDIO transaction in progress completes
 
 ``reset_n`` is released into each clock domain by its own synchronizer, so with
 one clock stopped the other domain leaves reset alone. A domain that is in
@@ -497,7 +532,7 @@ Chip registers
      - ``TRUNK_RX_FRAMES``
      - RO
      - 0
-     - frames processed
+     - frames processed. A read in a frame may or may not include that frame.
    * - 0x014
      - ``TRUNK_RX_ERRORS``
      - RO
@@ -507,7 +542,7 @@ Chip registers
      - ``TRUNK_RX_DROPS``
      - RO
      - 0
-     - frames dropped with no free buffer
+     - frames dropped with no free buffer, or caught up with the transmitter
    * - 0x01C
      - ``TRUNK_OVERRUNS``
      - RO
@@ -598,7 +633,7 @@ Branch K has its registers at 0x400 + 0x80 x K.
      - ``BRANCH_STATUS``
      - RO
      - 0
-     - bit 0 ``BANK_SELECT``, bit 1 swap pending, bit 2 last cycle clean, bit 3 cycle active, bits 15:8 cycle number
+     - bit 0 ``BANK_SELECT``, bit 1 swap pending, bit 2 last cycle clean, bit 3 cycle active, bits 15:8 number of the last cycle started (0 before the first)
    * - +0x1C
      - ``CLEAN_CYCLES``
      - RO
@@ -684,7 +719,7 @@ Requests that meet
      - Outcome
    * - swap of branch K and a trunk frame in process
      - the swap waits for the end of the frame, then takes effect within 6 core cycles; the next cycle of branch K does not start before it
-   * - swap and a trunk frame reaching its FCS check in the same cycle
+   * - swap and a trunk frame taken by the engine in the same cycle
      - the swap takes effect first and the frame sees the new image
    * - window table write during a frame
      - takes effect from the next datagram of the same frame on
@@ -695,7 +730,7 @@ Requests that meet
    * - short frames after a long one
      - see Frame buffers and overload
    * - branch software reset during a cycle
-     - the cycle ends without a swap and without counting; the frame on the wire is cut off; after release the branch waits for the next cycle event
+     - A software reset that takes effect before the cycle-end check ends the cycle without a swap and without counting it. Once the check has been made, the cycle keeps its count, and a clean one its swap. The frame on the wire is cut off, and after release the branch waits for the next cycle event.
    * - BIST request during traffic
      - frames in progress on every port are cut off or dropped; the image is cleared when the request ends
    * - BIST request dropped before ``bist_done``

@@ -254,9 +254,11 @@ one has to go into the specification.
    period. A zero or disabled timeout would stop the branch for good after a
    lost frame.
 #. **Software reset.** The reset is synchronous. A ``swap_request`` already
-   asserted in the reset cycle is honoured. A reset during the drain cancels
-   the swap, so the cycle counts as dirty. The reset clears only the branch
-   side of the bank_ports, and trunk accesses through them are not affected.
+   asserted in the reset cycle is honoured. A software reset that takes effect
+   before the cycle-end check ends the cycle without a swap and without
+   counting it. Once the check has been made, the cycle keeps its count, and a
+   clean one its swap. The reset clears only the branch side of the
+   bank_ports, and trunk accesses through them are not affected.
 #. **Trunk buffers.** When both ping-pong buffers are occupied, a new trunk
    frame is dropped and counted.
 #. **Output freshness.** The trunk writes outputs into the shadow bank, and the

@@ -17,7 +17,7 @@ Data flow
 
 A trunk frame enters on ``trunk_rxd``, crosses from ``ref_clk`` into
 ``core_clk`` in a byte FIFO, passes the receive MAC and is stored whole in one
-of two 512x32 frame buffers. At its FCS check the trunk engine takes the
+of two 512x32 frame buffers. After its FCS check the trunk engine takes the
 buffer, parses the datagrams, translates logical addresses through the window
 table and reads or writes the shadow image banks, and register datagrams reach
 the register file. The transmitter then sends the buffer back out through the
@@ -196,11 +196,17 @@ and never reads a word that it will overwrite whole.
      - about 504
    * - one logical read of 1,486 bytes
      - about 380
+   * - one register datagram of 1,486 bytes (BRD, BRW or FPRW, at any register address), or one LRW of 1,486 bytes over input areas
+     - about 750, each data word read and written back
 
-At nine busy port cycles in ten, 548 accesses take about 610 cycles. Crossing
+The datagram of 1,486 bytes that is read and written back is the worst frame.
+It is served at about half a core cycle a byte, about 745 cycles. Crossing
 into ``core_clk``, the FCS check, the hand-over to the transmitter and the
-start of transmission add about 25, which gives about 635 cycles against the
-800 required. The testbench measures the figure at the pins.
+start of transmission add about 50, so the frame starts on ``trunk_tx_en``
+about 797 core cycles after its last di-bit (796.6 at 117.5 MHz), against the
+800 required. The 548 accesses of the one-byte datagrams take about 610 cycles
+at nine busy port cycles in ten. The testbench measures the figure at the
+pins.
 
 A misaligned logical address is handled at one logical word per cycle, with a
 carry register that rotates bytes between the frame and the bank word.

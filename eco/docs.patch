@@ -8,10 +8,10 @@ the table. In *Godavari-BRC unit interfaces* the swap_ctrl and branch_engine
 entries list the new signals. Apply with patch -p1 from the repository root.
 
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 046c9f4..10ad0e9 100644
+index 1bf9a67..d8c9200 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -618,7 +618,18 @@ Branch K has its registers at 0x400 + 0x80 x K.
+@@ -653,7 +653,18 @@ Branch K has its registers at 0x400 + 0x
       - ``CYCLE_AGE``
       - RO
       - 0
@@ -32,10 +32,10 @@ index 046c9f4..10ad0e9 100644
  Distributed-clock registers
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 0c6ff8c..8021942 100644
+index d08c8cb..f54982d 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -391,11 +391,64 @@ the run table.
+@@ -397,11 +397,64 @@ the run table.
  Late change
  -----------
  
@@ -105,7 +105,7 @@ index 0c6ff8c..8021942 100644
  
  Status
  ------
-@@ -403,7 +456,8 @@ Status
+@@ -409,7 +462,8 @@ Status
  The RTL is frozen. The last change before the freeze placed received bytes
  into the frame buffer word by a case on the byte lane, which the sign-off's
  mutant check needed (run 05). From the freeze on, an RTL change needs a reason
