@@ -78,7 +78,8 @@ Clocks and resets in the core
 registered in ``core_clk``. Each port ``p`` has ``port_rst_n[p]``: ``engine_rst_n``
 and, for branches, not ``SOFTWARE_RESET``, registered in ``core_clk``. The
 core side of port ``p`` (its MACs, FIFO core sides and engine) is reset by
-``port_rst_n[p]``; ``rmii_port`` synchronizes the same signal into
+``port_rst_n[p]``, except the branch engine's status and swap request, which
+only ``core_rst_n`` resets. ``rmii_port`` synchronizes the same signal into
 ``ref_clk_int`` for its own logic and the FIFO ``ref_clk`` sides. ``dc_unit``,
 ``reg_file``, ``swap_ctrl`` and ``mbist`` are reset by ``core_rst_n`` and
 ``ref_rst_n`` only.
@@ -181,7 +182,7 @@ Image
   ``trunk_busy`` high it sets pending.
 
 ``branch_engine`` (4, ``core_clk``)
-  ``clk``, ``rst_n`` (``port_rst_n``), ``test_mode``, configuration
+  ``clk``, ``rst_n`` (``port_rst_n``), ``core_rst_n``, ``test_mode``, configuration
   (``cycle_enable``, ``logical_address[31:0]``, ``frame_length[10:0]``,
   ``input_start[10:0]``, ``input_length[10:0]``, ``expected_wkc[15:0]``,
   ``timeout[15:0]``), ``cycle_event`` (pulse), ``bank_select``,
@@ -190,7 +191,8 @@ Image
   (``cycle_active``, ``last_clean``, ``cycle_number[7:0]``,
   ``clean_count[15:0]``, ``dirty_count[15:0]``, ``timeout_count[15:0]``,
   ``led_link``). All its bank writes are taken by the SRAM before it raises
-  ``swap_request``.
+  ``swap_request``. ``logical_address`` and ``frame_length`` are taken at the
+  start of each cycle.
 
 ``mbist`` (``core_clk``)
   ``clk``, ``rst_n`` (``core_rst_n``), ``test_mode``, ``bist_request``,

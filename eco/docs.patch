@@ -116,10 +116,10 @@ index d08c8cb..f54982d 100644
  At the freeze the die was sized on the netlist that enters placement, as
  *Godavari-BRC floorplan* derives it: 55,192 standard cells (55,274 with
 diff --git a/doc/units.rst b/doc/units.rst
-index 9ecc0a0..a278eae 100644
+index 8dc8b09..a8a562c 100644
 --- a/doc/units.rst
 +++ b/doc/units.rst
-@@ -175,18 +175,24 @@ Image
+@@ -176,18 +176,24 @@ Image
  
  ``swap_ctrl`` (4, ``core_clk``)
    ``clk``, ``rst_n``, ``test_mode``, ``swap_request`` (pulse),
@@ -136,7 +136,7 @@ index 9ecc0a0..a278eae 100644
 +  whole cycle.
  
  ``branch_engine`` (4, ``core_clk``)
-   ``clk``, ``rst_n`` (``port_rst_n``), ``test_mode``, configuration
+   ``clk``, ``rst_n`` (``port_rst_n``), ``core_rst_n``, ``test_mode``, configuration
    (``cycle_enable``, ``logical_address[31:0]``, ``frame_length[10:0]``,
    ``input_start[10:0]``, ``input_length[10:0]``, ``expected_wkc[15:0]``,
    ``timeout[15:0]``), ``cycle_event`` (pulse), ``bank_select``,
