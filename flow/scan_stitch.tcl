@@ -114,7 +114,7 @@ foreach flop $flops {
     dict set first_stages [$inst getName] 1
   }
 }
-puts "scan_stitch: [dict size $first_stages] first synchronizer stages kept off the chain ends"
+puts "scan_stitch: [dict size $first_stages] first synchronizer stages kept off the ends of each clock tree's run"
 
 # Cut the die into bands of equal flop count, north to south
 set flops [lsort -integer -decreasing -index 2 $flops]
@@ -138,23 +138,26 @@ for {set n 0} {$n < $chain_count} {incr n} {
   }
   set grouped {}
   foreach root $roots {
+    set run {}
     foreach flop $order {
       if {[lindex $flop 3] eq $root} {
-        lappend grouped $flop
+        lappend run $flop
       }
     }
-  }
 
-  # End the chain on a flop that is no first synchronizer stage
-  for {set k [expr {[llength $grouped] - 1}]} {$k >= 0} {incr k -1} {
-    if {![dict exists $first_stages [[lindex [lindex $grouped $k] 0] getName]]} {
-      break
+    # End each tree's run on a flop that is no first synchronizer stage
+    # A lockup latch or the scan-out mux follows the run, and a first stage
+    # must feed its own second stage alone.
+    for {set k [expr {[llength $run] - 1}]} {$k >= 0} {incr k -1} {
+      if {![dict exists $first_stages [[lindex [lindex $run $k] 0] getName]]} {
+        break
+      }
     }
+    if {$k < 0} {
+      utl::error FLW 32 "Chain $n has a run of first synchronizer stages alone on one clock tree."
+    }
+    lappend grouped {*}[lreplace $run $k $k] [lindex $run $k]
   }
-  if {$k < 0} {
-    utl::error FLW 32 "Chain $n holds only first synchronizer stages."
-  }
-  set grouped [concat [lreplace $grouped $k $k] [list [lindex $grouped $k]]]
   lappend chains $grouped
 }
 
