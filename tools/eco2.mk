@@ -1,24 +1,20 @@
-# Release 1.1: spare budget and the metal-only ECO on the late change's routed database
+# Swap hold: the late change and the swap hold as one functional ECO on the frozen routed database
+# The metal-only ECO of releases 1.1 to 1.2.1 (scripts/spare_budget.tcl,
+# flow/eco2.tcl) names nets of that database and runs at its own commit.
 
 ECO2_DIR := build/eco2
 ECO2_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/godavari/eco2
 
-.PHONY: spare-budget eco2-route
+.PHONY: eco2-route
 
-# Free spares of each group and the connection list of the swap hold
-spare-budget:
-	mkdir -p $(ECO2_DIR)
-	SPARE_ODB=$(ECO_RESULTS)/6_final.odb FROZEN_DEF=$(FINAL_DEF) SPARE_RST=$(abspath $(ECO2_DIR))/spare_budget.rst \
-	  SPARE_PLAN=$(abspath $(ECO2_DIR))/plan.tcl $(ROUTER) -exit -threads 2 $(LAYOUT_ROOT)/scripts/spare_budget.tcl
-
-# Reconnect the spares on the late change's final database and route what changed
-eco2-route: spare-budget
+# Patch the frozen routed database with the cone comparison's edits and route what changed
+eco2-route: eco2-plan
 	mkdir -p $(ECO2_RESULTS)
-	cp $(ECO_RESULTS)/6_final.odb $(ECO2_RESULTS)/eco2_start.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/eco2_start.sdc
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO2_RESULTS)/eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO2_RESULTS)/eco_start.sdc
 	rm -f $(ECO2_RESULTS)/6_*
-	$(ORFS) FLOW_VARIANT=eco2 ECO2_PLAN=$(abspath $(ECO2_DIR))/plan.tcl RUN_SCRIPT=$(LAYOUT_ROOT)/flow/eco2.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco2 run
+	$(ORFS) FLOW_VARIANT=eco2 ECO_EDITS=$(abspath $(ECO2_EDITS)) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco run
 	@test -f $(ECO2_RESULTS)/6_1_fill.odb || { echo "eco2-route: the ECO wrote no database"; exit 1; }
 
 ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
@@ -30,7 +26,7 @@ ECO2_FINAL_DIR := $(FLOW_WORK)/results/final_eco2
 eco2-synth: eco2-src
 	$(MAKE) synth SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(ECO2_RTL_FILES)"
 
-# Report, stream and finish the GDS of the metal-only ECO
+# Report, stream and finish the GDS of the ECO
 eco2-layout: eco2-route
 	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
 	mkdir -p $(ECO2_FINAL_DIR)/work
@@ -38,7 +34,7 @@ eco2-layout: eco2-route
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/flow/finish_gds.py $(ECO2_RESULTS)/6_final.gds $(ECO2_FINAL_DIR)/godavari_chip.gds \
 	  --work $(ECO2_FINAL_DIR)/work
 
-# Prove the netlist of the metal-only ECO equal to the swap hold's RTL, with its scan chains
+# Prove the netlist of the ECO layout equal to the swap hold's RTL, with its scan chains
 eco2-equivalence:
 	@mkdir -p build/checks
 	$(MAKE) scan-netlist CHECKS_PLACED_ODB=$(ECO2_RESULTS)/6_final.odb CHECKS_PLACED_NETLIST=$(abspath $(ECO2_DIR))/netlist/godavari_eco2.v
