@@ -56,8 +56,8 @@ ci:
 # Full sign-off of the five levels from a clean checkout, outside CI. The frozen
 # layout, the 125 MHz grade's layout and the low-power revision's layout go to
 # GDS two at a time first. The frozen sign-off then runs beside the later
-# layouts: the late change as an ECO on the frozen routed database, and the swap
-# hold as a metal-only ECO on the late change's. The sign-offs of the two ECO
+# layouts: the late change, and the swap hold with the late change, each as an
+# ECO on the frozen routed database. The sign-offs of the two ECO
 # levels, the grade and the revision follow as job slots free up, and the
 # project's own checks of every level close the run. Each sign-off writes its
 # log beside its folder.
@@ -100,8 +100,7 @@ SIGNOFF_RUN = mkdir -p $(SIGNOFF_OUT); echo "$(2): sign-off started at $$(date -
 signoff-frozen:
 	@$(call SIGNOFF_RUN,$(SIGNOFF_CONFIG),godavari)
 
-# The swap hold starts from the late change's final database, so the two ECO
-# layouts are built one after the other
+# Both ECOs start from the frozen final database, one after the other
 later-layouts:
 	$(MAKE) -j1 eco-layout eco-picture eco2-synth eco2-layout eco2-picture
 

@@ -41,6 +41,17 @@ eco-plan: eco-synth
 	  --frozen-synth $(SYNTH_NETLIST) --changed $(ECO_SYNTH_DIR)/godavari_chip.v \
 	  --tcl $(ECO_EDITS) --report $(ECO_PLAN)
 
+# Compare the frozen layout with the swap hold's synthesis, which carries the
+# late change too, and write the database edits of the second ECO level
+ECO2_EDITS = build/eco2/edits.tcl
+ECO2_PLAN = build/eco2/plan.txt
+.PHONY: eco2-plan
+eco2-plan: eco2-synth
+	python3 scripts/eco_cones.py --liberty $(ECO_LIBERTY) \
+	  --frozen $(FLOW_RESULTS)/6_final.v --frozen-def $(FINAL_DEF) \
+	  --frozen-synth $(SYNTH_NETLIST) --changed $(ECO2_SYNTH_DIR)/godavari_chip.v \
+	  --tcl $(ECO2_EDITS) --report $(ECO2_PLAN)
+
 # Picture of the layout after the ECO
 ECO_FINAL_DEF = build/flow/results/final_eco/godavari_chip.def
 .PHONY: eco-picture
@@ -48,7 +59,7 @@ eco-picture:
 	cd $(dir $(ECO_FINAL_DEF)) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(ECO_FINAL_DEF)) \
 	  LAYOUT_IMAGE=$(abspath doc/layout_eco.png) LAYOUT_RESOLUTION=4.0 openroad -exit -threads 4 $(abspath flow/layout_image.tcl)
 
-# Picture of the layout after the swap hold's metal-only ECO
+# Picture of the layout after the swap hold's ECO
 ECO2_FINAL_DEF = build/flow/results/final_eco2/godavari_chip.def
 .PHONY: eco2-picture
 eco2-picture:

@@ -190,7 +190,9 @@ fill-rules:
 fill-rules-bad:
 	@$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/fill_rules.py --bad --out $(CHECKS_OUT)/fill_rules_bad
 
-# Base layers of the late change's GDS against the swap hold's metal-only ECO
+# Base layers of two GDS files, which a metal-only ECO must keep
+# Not in project-checks, since the swap hold adds cells. It served the swap
+# hold's metal-only ECO of releases 1.1 to 1.2.1.
 BASE_LAYERS_BEFORE ?= $(PROJECT_ROOT)/build/flow/results/final_eco/godavari_chip.gds
 BASE_LAYERS_AFTER ?= $(PROJECT_ROOT)/build/flow/results/final_eco2/godavari_chip.gds
 base-layers:
@@ -271,7 +273,7 @@ placed-floorplan-bad:
 # Every project check and every bad input, with a closing count
 CHECKS_ALL ?= pad-list-check pad-list-check-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
   idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
-  swap-visibility swap-visibility-bad top-layer top-layer-bad fill-rules-bad base-layers base-layers-bad def-sums def-sums-bad
+  swap-visibility swap-visibility-bad top-layer top-layer-bad fill-rules-bad def-sums def-sums-bad
 project-checks:
 	@passed=0; failed=0; \
 	for step in $(CHECKS_ALL); do \

@@ -5,37 +5,32 @@ design = "build/eco2/src/design.json"
 # takes close to two hours on one core.
 patience = 5
 
-# The swap hold's synthesis, and the late change's layout after the metal-only ECO
+# The swap hold's synthesis, and the frozen layout after the ECO
 [files]
 synth = "build/eco2/synth/godavari_chip.v"
 def = "build/flow/results/final_eco2/godavari_chip.def"
 gds = "build/flow/results/final_eco2/godavari_chip.gds"
 
-# The late change's final layout of the same make signoff is the start. Every
-# cell keeps its name, master and place, and the base layers stay as taped out.
-# The router may change wires and vias from Metal1 to TopMetal1, so only the
-# layers above them are listed as kept.
+# The frozen layout of the same commit is the start, as for the late change.
+# Die, pads, pin order and every placed cell stay as they were.
 [frozen]
-start = "build/flow/results/final_eco/godavari_chip.def"
-keep = ["outline", "pins", "pin_order", "placement", "base_layers"]
-layers = ["TopVia2", "TopMetal2"]
+start = "build/flow/results/final/godavari_chip.def"
+keep = ["outline", "pins", "pin_order", "placement"]
+except = ["spare_*"]
+reason = "spare flops take the names of the new registers; the old clock gate enables of swap_ctrl, which the changed cones replace, stay in place without loads"
 
-# Instances changed against the late change's layout
+# Instances changed against the frozen layout
 [[goal]]
 figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
+max = 500
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_resized"
-max = 0
+figure = "cells_removed"
+max = 600
 
 [[goal]]
 figure = "nets_rerouted"
