@@ -350,10 +350,11 @@ Shortfalls:
 Written by ``scripts/spare_budget.tcl`` from the late change's routed
 database and the frozen level's final DEF.
 
-The tables are written by ``scripts/spare_budget.tcl`` (``make
-spare-budget``) from the late change's routed database and the frozen
-level's final DEF of run 10, and copied here. The swap hold of release 1.1
-is the first metal-only change that takes these spares (run 11).
+The tables were written by ``scripts/spare_budget.tcl`` from the late
+change's routed database and the frozen level's final DEF of run 10, for the
+swap hold's metal-only ECO of releases 1.1 to 1.2.1 (run 11), which runs at
+commit eedeada. From release 1.3 the cone comparison builds the swap hold with
+the late change and takes the nearest free spares itself.
 
 Power grid
 ----------
