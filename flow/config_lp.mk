@@ -11,3 +11,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # 1 mW of clock power at the clock tree stage on the frozen function.
 export CTS_BUF_DISTANCE = off
 export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
+
+# Repair after global routing
+# With the four mends of release 1.3 the window table's register-write path
+# (reg_address to start_word) came out of detailed routing 0.03 ns short at the
+# slow corner after a repair to 0.05 ns at global routing (run 24), so the
+# repair keeps 0.15 ns.
+export SETUP_SLACK_MARGIN = 0.15
