@@ -204,7 +204,7 @@ base-layers-bad:
 	@$(call CHECKS_EXPECT_FAIL,$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/compare_base_layers.py $(BASE_LAYERS_BEFORE) $(BASE_LAYERS_BEFORE) \
 	  --bad --threads 2,$(CHECKS_OUT)/base_layers_bad/check.log,base-layers-bad,FAIL, 1 of [0-9]+ base layers differ)
 
-# Final DEF files of the three released levels against the sums of release 1.1
+# Final DEF files of the three released levels against their committed sums
 # (runs/released_def_sums.txt), so that no later change moves a released layout
 DEF_SUMS ?= $(PROJECT_ROOT)/runs/released_def_sums.txt
 DEF_SUMS_ROOT ?= $(PROJECT_ROOT)
