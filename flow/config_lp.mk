@@ -13,8 +13,9 @@ export CTS_BUF_DISTANCE = off
 export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
 
 # Repair after global routing
-# With the four mends of release 1.3 the window table's register-write path
-# (reg_address to start_word) came out of detailed routing 0.03 ns short at the
-# slow corner after a repair to 0.05 ns at global routing (run 24), so the
-# repair keeps 0.15 ns.
+# The repair keeps 0.15 ns. It was raised from 0.05 ns for the window table's
+# register-write path (reg_address to start_word), which came out of detailed
+# routing 0.03 ns short at the slow corner. The estimate at global routing
+# gives that path more than 0.15 ns, so the routed result stayed the same
+# (run 24), and the path needs a repair on the routed database.
 export SETUP_SLACK_MARGIN = 0.15
