@@ -84,8 +84,8 @@ the grade with the frozen chip's floorplan and settings and met the period
 without a change to the logic. The worst placed path missed 8.0 ns by
 0.192 ns, 2.4% of the period, and every class was positive once the clock
 tree was built. Every figure that the specification counts in core cycles
-therefore holds as it is: trunk processing (548 cycles in the bench, at most
-800), the swap within 6 cycles, and window translation in one.
+therefore holds as it is: trunk processing (798 cycles in the bench for a
+register read of 1,486 bytes, at most 800), the swap within 6 cycles, and window translation in one.
 
 Setup budget at 8.0 ns
 ----------------------
@@ -109,23 +109,22 @@ MDIO                               26 and 51 cycles         +3.140 ns   +2.109 n
 Any ``core_clk`` path                                       -0.192 ns   +0.256 ns
 =================================  =======================  ==========  ==========
 
-The sign-off (runs 15, 16, 17 and 19, with the same figures) met every mode at every
-corner. Its worst setup path is
-a register read, from the trunk engine's register address to the register
-file's read data, with +0.173 ns at the slow corner, close to the budget's
-estimate of +0.18 ns.
+The sign-off of run 24, on the mended RTL, met every mode at every corner.
+Its worst setup path is a register read, from the trunk engine's register
+address to the register file's read data, with +0.147 ns at the slow corner,
+close to the budget's estimate of +0.18 ns.
 
 =============================================  ==================  ==================
-Figure                                         Target              Runs 15-17, 19
+Figure                                         Target              Run 24
 =============================================  ==================  ==================
-setup slack, slow corner, ``func`` / ``bist``  at least 0          +0.173 / +0.173 ns
-setup slack, slow corner, ``shift``            at least 0          +8.370 ns
-hold slack, slow corner (``func``, ``shift``)  at least 0          +0.249, +0.187 ns
-hold slack, fast corner, every mode            at least 0          +0.070 ns
-port skew of the ``ref_clk`` port registers    at most 0.6 ns      0.325 ns
-static IR drop, worst rail                     at most 3%          0.12% (1.39 mV)
-power on the workload, typical corner          about 14.2 mW       14.17 mW
-trunk processing                               at most 800 cycles  548 cycles
+setup slack, slow corner, ``func`` / ``bist``  at least 0          +0.147 / +0.147 ns
+setup slack, slow corner, ``shift``            at least 0          +9.046 ns
+hold slack, slow corner (``func``, ``shift``)  at least 0          +0.171, +0.033 ns
+hold slack, fast corner, every mode            at least 0          +0.059 ns
+port skew of the ``ref_clk`` port registers    at most 0.6 ns      0.334 ns
+static IR drop, worst rail                     at most 3%          0.12% (1.43 mV)
+power on the workload, typical corner          about 14.2 mW       13.97 mW
+trunk processing                               at most 800 cycles  798 cycles
 DRC with the kit's extra rules and density     0                   0
 LVS                                            clean               24 of 24
 =============================================  ==================  ==================

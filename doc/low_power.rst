@@ -79,7 +79,7 @@ enable is exactly the group's load condition, ORed with ``test_mode`` as the
 unit gates are, and the group has no load mux, so a gate held open corrupts
 its group. A group of fewer than eight flops keeps its load mux, and so do the
 SRAM capture registers, the RMII port registers and every synchronizer. No
-pipeline stage is added: trunk processing stays at 547 core cycles, swap
+pipeline stage is added: trunk processing stays at 797 core cycles, swap
 visibility at 2 and translation at one.
 
 The table sums the instances of each gate. Enable is the share of time that
@@ -198,19 +198,24 @@ Budgets
 -------
 
 ========================================  ==================  ===================
-Figure                                    Target              Run 23
+Figure                                    Target              Run 24
 ========================================  ==================  ===================
-power on the workload, typical corner     at most 10.6 mW     9.283 mW
-idle against full load, routed            at most 16%         15.99%
-setup slack, slow corner, ``func``        at least 0          +0.158 ns
-setup slack, slow corner, ``shift``       at least 0          +9.013 ns
-setup slack, slow corner, ``bist``        at least 0          +0.158 ns
-hold slack, slow / fast corner            at least 0          +0.113 / +0.042 ns
-port skew                                 at most 0.6 ns      0.283 ns
-static IR drop                            at most 3%          0.09% (1.09 mV)
-trunk processing                          at most 800 cycles  547 cycles
-cells after synthesis                     about 55,000        53,088
+power on the workload, typical corner     at most 10.6 mW     not recorded
+idle against full load, routed            at most 16%         15.95%
+setup slack, slow corner, ``func``        at least 0          -0.030 ns (miss)
+setup slack, slow corner, ``shift``       at least 0          +9.438 ns
+setup slack, slow corner, ``bist``        at least 0          -0.030 ns (miss)
+hold slack, slow / fast corner            at least 0          +0.155 / +0.047 ns
+static IR drop                            at most 3%          0.14% (1.71 mV)
+trunk processing                          at most 800 cycles  797 cycles
+cells after synthesis                     about 55,000        53,267
 ========================================  ==================  ===================
+
+Run 24 laid the revision out again from the mended RTL of release 1.3. Its
+setup miss of 0.030 ns on one window table write path stands in
+``tb/pending`` until a repair of the routed database exists, and its sign-off
+had not written its power figure when the run ended. Run 23's layout of the
+earlier RTL measured 9.283 mW.
 
 Run 23 records the remaining checks: DRC, LVS, equivalence, coverage and
 mutants.

@@ -1,36 +1,66 @@
 Godavari-BRC release notes
 ==========================
 
-Release 1.3, in preparation
----------------------------
+Release 1.3
+-----------
 
-Release 1.3 adds the low-power revision, ``godavari_lp``, at the same
-117.5 MHz and with release 1.1's function (*Godavari-BRC low-power
-revision*). It is pin-compatible with the released chip: the same package,
-die, pad ring, pad order and SRAM sites, the same registers and the same
-counts in core cycles. It is a full-mask layout of its own in which
-``CYCLE_AGE`` and ``SWAP_HOLD`` are ordinary logic and every register is on
-the scan chains.
+Release 1.3 mends four faults of the RTL that were seen at the pins of every
+level, adds the low-power revision, ``godavari_lp`` (*Godavari-BRC low-power
+revision*), and lays out every level again from the mended RTL (run 24).
 
-- 129 new clock gates over register groups that load rarely, each enabled
-  exactly by its group's load condition, with the group's load mux removed.
-- Clock tree settings for power: the tree builder spaces its own cells and
-  uses no 16x cells.
-- The power on the workload falls from 13.31 mW (``godavari_eco2``) to
-  9.28 mW, with the routed idle share at 15.99% of the full load.
+- A trunk frame that ends on its first byte after the start-of-frame
+  delimiter takes no frame buffer. Such a runt had kept its buffer for good,
+  and two of them stopped the trunk until ``reset_n``.
+- A frame received into a buffer that the transmitter is still reading, and
+  that completes a word while the word before it still waits for its read,
+  is dropped whole and counted in ``TRUNK_RX_DROPS``. A word was lost before,
+  and a returned frame could come back twice or spliced.
+- The swap request of a clean cycle is reset by the core reset only, so a
+  software reset in the core cycle after the cycle-end check keeps the
+  counted cycle's swap.
+- The cyclic frame takes ``BRANCH_LOGICAL_ADDRESS`` at the start of each
+  cycle, as it takes ``FRAME_LENGTH``, so a write during the header no longer
+  tears the address.
 
-The revision has been signed off on its own (run 23): SIGNOFF OPEN on the
-top-layer tool row alone, 28 checks passed. The four released levels and the
-grade are unchanged.
+The four mends stand in ``rtl/`` and in the patches of every level, each with
+a unit test that fails without it. The bench's workload now ends with the
+slowest frame, a register read of 1,486 bytes, which the chip returns 797 core
+cycles after its last di-bit (798 in the grade) against at most 800. The DC
+units' 64-bit time captures are judged as qualified crossings. The documents
+give what the chip does where they were wrong or silent (*Godavari-BRC
+interface*, *specification*, *integration notes*, *protocol models*).
 
-Open in release 1.3 so far:
+The swap hold is now built with the late change as one ECO on the frozen
+routed database, by the same cone comparison that builds the late change. The
+metal-only ECO of releases 1.1 to 1.2.1 names nets of the release 1.1
+database and runs at commit eedeada. The final DEF sums of the three
+released levels are new (``runs/released_def_sums.txt``).
 
-* The release run, one clean ``make signoff`` of all five levels with the
-  DEF sums of the four earlier levels compared, has not run.
-* The routed idle share of ``godavari_lp`` has no margin against its 16% bar.
-* Eight of the new gates pass every bench with their enable held high, and
-  ``godavari_lp`` has seven mutant survivors, two more than the released
-  levels.
+The low-power revision has 129 more clock gates than the swap hold's function,
+each enabled exactly by its group's load condition, and a clock tree that
+spaces its own cells and uses no 16x cells. It is pin-compatible with the
+released chip.
+
+Run 24 laid out every level from the mended RTL. The frozen chip and the
+grade are SIGNOFF OPEN on the top-layer tool row alone (setup +0.464 ns and
++0.147 ns, hold +0.074 ns and +0.059 ns at the fast corner, power 13.60 mW and
+13.97 mW). The late change misses setup by 0.197 ns on its count logic of
+branch 3, and the revision by 0.030 ns on one window table write path,
+with its routed idle share at 15.95%; both misses stand in ``tb/pending``. The swap hold's layout was
+built, but fails equivalence on two registers (``core_busy`` and
+``reg_rdata[2]``), so it is not released.
+
+Open in release 1.3:
+
+* A repair of the routed database for the setup misses of ``godavari_eco``
+  and ``godavari_lp``, the swap hold's ECO edits that fail equivalence, and
+  the sign-offs of those three levels after it.
+* One clean ``make signoff`` of all five levels that repeats the new DEF
+  sums.
+* Eight of the revision's gates pass every bench with their enable held
+  high.
+* The strict antenna deck, the fill rules alone and the hand-off views on the
+  new layouts.
 
 Release 1.2.1
 -------------

@@ -342,3 +342,48 @@ decided something.
      - 0
      - 0
      - 9.283 mW; idle 15.99%; 26/30 and 17/20 mutants; 99.41/98.35%; 53,088 cells
+   * - 24 release 1.3, mended RTL, ``godavari``, SIGNOFF OPEN on the tool row alone
+     - c77da87
+     - GDS, sign-off
+     - 0.464
+     - 0
+     - 0.074
+     - 0
+     - 0
+     - trunk processing 797 cycles with the 1,486-byte register read; new DEF sum; crossings after the scan stitch fix
+   * - 24 ``godavari_eco``, same run, setup missed, sign-off killed for memory before DRC and LVS
+     - c77da87
+     - GDS, sign-off
+     - -0.197
+     - -0.396
+     - 
+     - 0
+     - 
+     - 0 frozen cells moved; CYCLE_AGE count of branch 3 through 1x spare gates misses
+   * - 24 ``godavari_eco2``, same run, the swap hold with the late change as one ECO on the frozen database
+     - c77da87
+     - GDS
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 0 frozen cells moved, 185 new cells; equivalence fails on 2 registers; not signed off
+   * - 24 ``godavari_125``, same run, SIGNOFF OPEN on the tool row alone
+     - d7fc65f
+     - GDS, sign-off
+     - 0.147
+     - 0
+     - 0.059
+     - 0
+     - 0
+     - trunk processing 798 cycles; 13.97 mW
+   * - 24 ``godavari_lp``, same run, setup missed
+     - ea8533c
+     - GDS, sign-off
+     - -0.030
+     - -0.030
+     - 0.047
+     - 0
+     - 
+     - idle 15.95% routed; DRC still running when the run ended

@@ -1,44 +1,44 @@
 name,figure,value
-godavari,bench_cycles,183792
+godavari,bench_cycles,213294
 godavari,bench_full_end_ns,1.43805e+06
 godavari,bench_full_start_ns,181893
 godavari,bench_idle_end_ns,1.51887e+06
 godavari,bench_idle_start_ns,1.47887e+06
-godavari,bench_trunk_process_cycles,547
-godavari,cell_area_um2,1.38353e+06
+godavari,bench_trunk_process_cycles,797
+godavari,cell_area_um2,1.42989e+06
 godavari,core_area_um2,3.4027e+06
 godavari,die_area_um2,6.60696e+06
-godavari,excepted_endpoints,22048
+godavari,excepted_endpoints,22046
 godavari,exceptions,18
-godavari,hold_slack_ns,0.069585
+godavari,hold_slack_ns,0.073675
 godavari,max_delays_ns,28.5106
 godavari,multicycles,118
 godavari,period_ns,8.5106
-godavari,power_mw,13.2975
-godavari,setup_slack_ns,0.694584
-godavari,synth_cells,55228
-godavari,timed_endpoints,120694
-godavari,wire_length_um,5.2699e+06
-godavari_125,bench_cycles,195279
+godavari,power_mw,13.6032
+godavari,setup_slack_ns,0.463796
+godavari,synth_cells,55726
+godavari,timed_endpoints,121593
+godavari,wire_length_um,5.2464e+06
+godavari_125,bench_cycles,226612
 godavari_125,bench_full_end_ns,1.43631e+06
 godavari_125,bench_full_start_ns,181753
 godavari_125,bench_idle_end_ns,1.51709e+06
 godavari_125,bench_idle_start_ns,1.47709e+06
-godavari_125,bench_trunk_process_cycles,548
-godavari_125,cell_area_um2,1.42281e+06
+godavari_125,bench_trunk_process_cycles,798
+godavari_125,cell_area_um2,1.42881e+06
 godavari_125,core_area_um2,3.4027e+06
 godavari_125,die_area_um2,6.60696e+06
-godavari_125,excepted_endpoints,22198
+godavari_125,excepted_endpoints,22190
 godavari_125,exceptions,18
-godavari_125,hold_slack_ns,0.07036
+godavari_125,hold_slack_ns,0.033485
 godavari_125,max_delays_ns,28
 godavari_125,multicycles,128
 godavari_125,period_ns,8
-godavari_125,power_mw,14.1688
-godavari_125,setup_slack_ns,0.173262
-godavari_125,synth_cells,55683
-godavari_125,timed_endpoints,121057
-godavari_125,wire_length_um,5.19281e+06
+godavari_125,power_mw,13.9712
+godavari_125,setup_slack_ns,0.147006
+godavari_125,synth_cells,56300
+godavari_125,timed_endpoints,121953
+godavari_125,wire_length_um,5.11222e+06
 godavari_eco,bench_cycles,183792
 godavari_eco,bench_full_end_ns,1.43805e+06
 godavari_eco,bench_full_start_ns,181893

@@ -10,49 +10,61 @@ end of every clean cycle. Four distributed-clock units keep 64-bit system time
 and drive the SYNC pins. Ten 512x32 SRAMs hold the image and the trunk frame
 buffers.
 
-This is release 1.2.1 with the low-power revision of release 1.3, which is
-signed off on its own and waits for the release run of all five levels. The
-levels share the 2,570.40 um die, pad ring and SRAM sites:
+This is release 1.3. It mends four faults of the RTL that were found at the
+pins of every level (a one-byte runt that kept a frame buffer, a frame that
+caught up with the transmitter's reads, a software reset that cancelled a
+counted swap, a logical address torn during the header), adds the
+low-power revision, and lays out every level again. The frozen chip and the
+grade sign off on the mended RTL with one tool row open. The late change and
+the revision miss setup, and the swap hold's new layout fails equivalence
+(see Open items). The levels share the 2,570.40 um die, pad ring and SRAM
+sites:
 
 | Level | What it is |
-|---|---|---|
+|---|---|
 | `godavari` | the frozen chip, core at 117.5 MHz (8.5106 ns) |
 | `godavari_eco` | the late change (`CYCLE_AGE`), an ECO on the frozen routed database with its spare cells |
-| `godavari_eco2` | the swap hold (`SWAP_HOLD`), a metal-only ECO on the late change's routed database |
+| `godavari_eco2` | the swap hold (`SWAP_HOLD`) with the late change, one ECO on the frozen routed database with its spare cells |
 | `godavari_125` | the 125 MHz grade (8.0 ns), a full-mask layout of its own with both changes as ordinary RTL and every register on scan |
-| `godavari_lp` | the low-power revision at 117.5 MHz, a full-mask layout of release 1.1's function with 129 more clock gates and a leaner clock tree |
+| `godavari_lp` | the low-power revision at 117.5 MHz, a full-mask layout of the swap hold's function with 129 more clock gates and a leaner clock tree |
+
+The swap hold was a metal-only ECO on the late change's routed database in
+releases 1.1 to 1.2.1. That ECO names nets of the release 1.1 database, so
+its scripts (`scripts/spare_budget.tcl`, `flow/eco2.tcl`) stay in the tree
+outside the build and run at commit eedeada.
 
 <img src="doc/layout.png" alt="Layout of the frozen chip" width="360">
 
 ## Targets and results
 
-Every figure of the first four levels comes from run 19, one clean `make
-signoff` of those four (`runs/19_release_1_2_1.rst`), and every figure of
-`godavari_lp` from run 23, its own sign-off (`runs/23_low_power_signoff.rst`),
-unless the cell names another run in `runs/`.
+Every figure comes from run 24, which laid out and signed off the levels
+from the mended RTL (`runs/24_release_1_3.rst`), unless the cell names
+another run in `runs/`. The late change's sign-off was killed for lack of
+memory after it had missed setup, and the swap hold's layout fails equivalence, so
+both columns are incomplete.
 
 | Target | Specification | `godavari` | `godavari_eco` | `godavari_eco2` | `godavari_125` | `godavari_lp` |
 |---|---|---|---|---|---|---|
 | Core clock; MDC | 8.5106 ns, 8.0 ns for the grade; MDC at least 400 ns | 8.5106 ns; 408.51 ns | 8.5106 ns; 408.51 ns | 8.5106 ns; 408.51 ns | 8.0 ns; 416.0 ns | 8.5106 ns; 408.51 ns |
-| Cells after synthesis | about 55,000, 56,000 for the grade | 55,228 | 55,558 | 55,435 | 55,683 | 53,088 |
-| Trunk processing | at most 800 core cycles | 547 | 547 | 547 | 548 | 547 |
-| Setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.695 / +8.743 / +0.695 ns | +0.301 / +8.736 / +0.301 ns | +0.270 / +8.736 / +0.270 ns | +0.173 / +8.370 / +0.173 ns | +0.158 / +9.013 / +0.158 ns |
-| Hold WNS, slow / fast corner | at least 0 | +0.204 / +0.070 ns | +0.209 / +0.077 ns | +0.209 / +0.077 ns | +0.187 / +0.070 ns | +0.113 / +0.042 ns |
-| Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.254 ns | 0.255 ns | 0.256 ns | 0.325 ns | 0.283 ns |
-| Static IR drop | at most 3% | 0.10% | 0.10% | 0.10% | 0.12% | 0.09% |
-| Power on the workload, typical corner | a figure; about 14.2 mW for the grade; at most 10.6 mW for the revision | 13.30 mW | 13.30 mW | 13.31 mW | 14.17 mW | 9.28 mW |
-| Idle standard-cell power against full load, synthesized / routed | at most 16% | 8.4% / 13.1% | | | 8.1% / 13.0% | 11.6% / 15.99% |
+| Cells after synthesis | about 55,000, 56,000 for the grade | 55,726 | 55,990 | 56,110 | 56,300 | 53,267 |
+| Trunk processing, slowest frame | at most 800 core cycles | 797 | 797 | not signed off | 798 | 797 |
+| Setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.464 / +7.264 / +0.464 ns | -0.197 (`func`, `bist`) ns (miss) | not signed off | +0.147 / +9.046 / +0.147 ns | -0.030 / +9.438 / -0.030 ns (miss) |
+| Hold WNS, slow / fast corner | at least 0 | +0.210 / +0.074 ns | sign-off killed before its report | not signed off | +0.033 / +0.059 ns | +0.155 / +0.047 ns |
+| Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.408 ns | sign-off killed before its report | not signed off | 0.334 ns | within it (the clocks check passed; figure not recorded) |
+| Static IR drop | at most 3% | 0.11% | sign-off killed before its report | not signed off | 0.12% | 0.14% |
+| Power on the workload, typical corner | a figure; about 14.2 mW for the grade; at most 10.6 mW for the revision | 13.60 mW | sign-off killed before its report | not signed off | 13.97 mW | not recorded |
+| Idle standard-cell power against full load, synthesized / routed | at most 16% | 8.3% / 12.1% | | | 7.9% / 12.6% | 11.6% / 15.95% |
 | Die area | at most 6,607,000 um2 | 6,606,956 um2 | 6,606,956 um2 | 6,606,956 um2 | 6,606,956 um2 | 6,606,956 um2 |
-| DRC with the kit's extra rules and density; LVS | 0; clean | 0; 24 of 24 | 0; 24 of 24 | 0; 24 of 24 | 0; 24 of 24 | 0; 24 of 24 |
-| Antennas with the kit's deck made strict | none | 0 in 31 rules (run 12) | 0 (run 12) | 0 (run 12) | 0 (run 17) | not run |
-| Equivalence and RTL check of the routed netlist | every register | 13,642 registers | 13,674 | 13,678 | 13,678 | 13,678 |
-| Bench; gate simulation of both netlists | every run passes | 11 of 11; every run | 11 of 11; every run | 12 of 12; every run | 12 of 12 at 8.0 ns; every run | 12 of 12; every run |
-| Line / branch coverage | at least 90% | 99.4 / 98.2% | 99.4 / 98.2% | 99.4 / 98.2% | 99.4 / 98.2% | 99.4 / 98.3% |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 17 | 28 / 17 | 28 / 17 | 28 / 17 | 26 / 17 |
-| ECO changes | late change: no frozen cell moved; swap hold: no cell added, removed, moved or resized | | 302 added, 32 spare flops renamed, 0 moved, 0 resized | 0 added, removed, moved or resized | | |
-| Final DEF, SHA-256 | equal to release 1.1 (`runs/released_def_sums.txt`); the grade equal to release 1.2 | 27b88847... | 5a32551a... | ad21612e... | 6352b54d... | 663f40ce... |
-| Sign-off verdict | SIGNOFF PASS | OPEN on `routing:top_layer` alone | OPEN on the same row alone | OPEN on the same row alone | OPEN on the same row alone | OPEN on the same row alone |
-| CI | at most 180 min, aim 20 | 25 min on a clean clone with an empty HOME, 23 of 23 steps passed, beside the end of run 23 (CI trial at 05f1650; the later commits change only the `make signoff` target, a script outside CI and documents) | | | | |
+| DRC with the kit's extra rules and density; LVS | 0; clean | 0; 24 of 24 | not finished; not finished | not signed off | 0; 24 of 24 | still running at the end of the run; 24 of 24 |
+| Antennas with the kit's deck made strict | none | not run on run 24's layouts | not run | not run | not run | not run |
+| Equivalence and RTL check of the routed netlist | every register | 13,770 registers | equivalence passed; RTL check not finished | not signed off | 13,806 | 13,806 |
+| Bench; gate simulation of both netlists | every run passes | 15 of 15; 22 of 22 | 15 of 15; 22 of 22 | not signed off | 16 of 16 at 8.0 ns; 24 of 24 | 16 of 16; 24 of 24 |
+| Line / branch coverage | at least 90% | 98.9 / 98.0% | passed; sign-off killed before its report | not signed off | 99.0 / 98.0% | passed; not recorded |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 18 | passed; sign-off killed before its report | not signed off | 28 / 18 | passed; not recorded |
+| ECO changes | late change and swap hold: no frozen cell moved | | 32 spare flops, 85 spare gates, 121 new cells, 0 frozen cells moved (ECO stage) | 36 spare flops, 100 spare gates, 185 new cells, 0 frozen cells moved (ECO stage); equivalence fails on 2 registers | | |
+| Final DEF, SHA-256 | equal to the committed sums (`runs/released_def_sums.txt`) | 2bd9aefe... | e99f50a8... | fff04a12... | eedfb4c0... | d8368a98... |
+| Sign-off verdict | SIGNOFF PASS | OPEN on `routing:top_layer` alone | setup missed (pending); killed for memory | not signed off | OPEN on `routing:top_layer` alone | setup missed (pending); DRC still running at the end of the run |
+| CI | at most 180 min, aim 20 | 34 min on a clean clone with an empty HOME, 23 of 23 steps passed, beside two sign-offs of run 24 (CI trial at ea8533c; the later commits change the DEF sums, pending rows, a comment and documents) | | | | |
 
 The plan's first size of 32,000 cells was an estimate; the first synthesis
 (run 01) counted about 530 cells a window where 330 were planned, so the
@@ -61,44 +73,62 @@ windows went to their floor of 16 and the size was corrected to about 55,000.
 
 ## Open items
 
-- **`routing:top_layer` (tool), all five levels.** The sign-off counts the
+- **Setup on `godavari_eco` and `godavari_lp` (run 24).** The late change
+  misses setup by 0.197 ns on three endpoints at the slow corner: the
+  `CYCLE_AGE` count of branch 3 runs through eleven 1x spare gates on long
+  wires, and a register read through the ECO's read mux misses by 0.170 ns.
+  The revision misses by 0.030 ns on one window table write path. Both ECO
+  stage and flow repair on global-route estimates only; a repair on the
+  routed database does not exist yet. Both rows stand in `tb/pending`.
+- **`godavari_eco2` not released.** Its layout, the swap hold with the late
+  change as one ECO on the frozen database, was built in run 24 (0 frozen
+  cells moved, 185 new cells, 100 gates on spares). Its crossings and frozen
+  checks pass, but equivalence fails on two registers, `core_busy` and
+  `reg_rdata[2]`: the cone comparison's edits leave the clock wake and the
+  read of `SWAP_HOLD` unlike the RTL. The row stands in `tb/pending`, and the
+  level's whole sign-off has not run. It also carries the late change's count
+  logic, whose setup misses.
+- **`routing:top_layer` (tool), every level.** The sign-off counts the
   terminals of the 52 signal pads' bond pads, which the kit draws on
   TopMetal2, as routing above TopMetal1. The row stands in `tb/pending` with
   its reason and was tried again with signoff 1.6d in run 19, with the same
-  item. `make top-layer` stands in for it: it names the bond pad under each
-  of the 52 ports and finds no signal wire on TopMetal2. No level is therefore
-  SIGNOFF PASS. `godavari_lp` shows the same item in run 23.
-- **Release run of release 1.3.** `godavari_lp` was signed off alone (run
-  23). One clean `make signoff` of all five levels, with the released levels'
-  and the grade's DEF sums compared, has not run yet; it takes about five
-  hours with two sign-offs side by side.
-- **Idle margin of `godavari_lp`.** The routed idle share is 15.99% against a
-  bar of 16%, so a layout that places the tree differently can fail it. The
-  free `ref_clk` tree is balanced against the core tree through the test
-  clock mux and carries 68 delay cells that run in idle; two ways of building
-  it on its own failed at the clock tree stage (run 22).
+  item, which runs 23 and 24 show as well. `make top-layer` stands in for it:
+  it names the bond pad under each of the 52 ports and finds no signal wire
+  on TopMetal2. No level is therefore SIGNOFF PASS.
+- **Release run.** Run 24 began as one clean `make signoff` of all five
+  levels and was finished level by level after three faults (run 24 gives
+  them). No clean run has yet repeated the new DEF sums.
+- **Stages and their hook scripts.** The flow redoes a stage when its inputs'
+  dates change, and does not count the hook scripts among its inputs: after
+  the scan stitch changed, `make frozen-layout` found every stage up to date,
+  and the stages from global placement on were removed by hand (run 24).
+- **Idle margin of `godavari_lp`.** The routed idle share was 15.99% against
+  a bar of 16% in run 23; run 24's figure is in its record. The free
+  `ref_clk` tree is balanced against the core tree through the test clock mux
+  and carries delay cells that run in idle.
 - **Gates that no bench catches held open.** Eight of the revision's new
   gates pass every bench with their enable tied high, seven of them because
   their registers are read only after a load of their own; *Godavari-BRC
-  low-power revision*, "Test", lists them. The revision has two mutant
-  survivors more than the released levels (run 23 gives the reasons).
-- **Not run on `godavari_lp`:** the strict antenna deck, the fill rules alone
-  and the hand-off views.
-- **Five mutant survivors** on every level, the same five; run 07 gives the
-  reasons. `godavari_lp` has seven. Four are equivalent at the pins, and one shows only with a core
-  period over 20 ns.
+  low-power revision*, "Test", lists them.
+- **Not run on the layouts of run 24:** the strict antenna deck, the fill
+  rules alone and the hand-off views.
+- **Mutant survivors.** Two of 30 and two of 20 control mutants survive on
+  the frozen chip and the grade in run 24. They are four of run 07's five,
+  with the reasons that run 07 gives: three are equivalent at the pins and
+  one shows only with a core period over 20 ns.
 - **Scan on the released levels.** The 32 `CYCLE_AGE` registers and the 4
   hold registers of `godavari_eco` and `godavari_eco2` sit on spare flops
-  outside the scan chains. The grade has them on the chains.
-- **Memory.** Two sign-offs side by side need about 42 GB. `make signoff`
-  runs two at a time only with 44 GB available, else one after the other,
-  which adds about an hour to run 19's 228 minutes.
+  outside the scan chains. The grade and the revision have them on the
+  chains.
+- **Memory.** Two sign-offs side by side left 2 to 7 GB of 47 GB free in
+  run 24. A third large job beside them, or the processes of a sign-off that
+  was killed, ran the machine out of memory three times in that run.
 
 The chip is one flat level, so the sign-off's `levels` check does not apply.
 
 ## Documents
 
-*Godavari-BRC release notes* give the history of releases 1.0 to 1.2.1 with
+*Godavari-BRC release notes* give the history of releases 1.0 to 1.3 with
 the pictures of the ECO layouts and the figures of earlier runs.
 *Godavari-BRC 125 MHz grade* describes the grade, its picture, budgets and
 bench at 8.0 ns. *Godavari-BRC low-power revision* describes `godavari_lp`:
@@ -135,8 +165,8 @@ the frozen, the grade's and the revision's layouts two at a time to GDS, both
 ECO layouts, the five sign-offs with the kit's complete deck, two at a time
 where memory allows, and the project's own checks of every level.
 
-| Target | What it does | `godavari_lp` |
-|---|---|---|
+| Target | What it does |
+|---|---|
 | `make units` | every unit testbench |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | the frozen layout in stages, to GDS with seal ring and fill |
 | `make eco-layout`, `make eco2-layout` | the late change and the swap hold as ECOs, to GDS |
