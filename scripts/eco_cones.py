@@ -10,8 +10,9 @@ of their kind nearby where one is free, and new registers take a spare flop on
 the same clock. Logic of the layout that is left without loads is removed.
 
 Functions are compared by bit-parallel simulation over random register, port
-and macro outputs. A match is only a candidate: the patched netlist must still
-be proved equal to the changed RTL.
+and macro outputs, and every match that the patch relies on is then proved
+with z3. The patched netlist must still pass the equivalence check against the
+changed RTL.
 """
 
 import argparse
@@ -19,7 +20,9 @@ import hashlib
 import math
 import random
 import re
+import subprocess
 import sys
+import time
 from collections import defaultdict
 
 WIDTH = 131072
@@ -255,6 +258,7 @@ class Netlist:
         if missing:
             raise SystemExit(f"eco_cones: {label} uses cells without a library view: {sorted(missing)[:8]}")
         self.values = {}
+        self.terms = {}
         log(f"{label}: {len(self.instances)} instances, {len(self.driver)} driven nets")
 
     def kind(self, inst):
@@ -322,6 +326,263 @@ def evaluate(netlist, net, rename=None):
     return values[net]
 
 
+# Exact comparison
+
+class Term:
+    """SMT-LIB text of a function, built by the compiled Liberty expressions."""
+
+    __slots__ = ("text",)
+
+    def __init__(self, text):
+        self.text = text
+
+    def __invert__(self):
+        if self.text in ("true", "false"):
+            return Term("false" if self.text == "true" else "true")
+        if self.text.startswith("(not "):
+            return Term(self.text[5:-1])
+        return Term(f"(not {self.text})")
+
+    def __and__(self, other):
+        other = lift(other)
+        if "false" in (self.text, other.text):
+            return Term("false")
+        if self.text == "true":
+            return other
+        if other.text == "true":
+            return self
+        return Term(f"(and {self.text} {other.text})")
+
+    def __or__(self, other):
+        other = lift(other)
+        if "true" in (self.text, other.text):
+            return Term("true")
+        if self.text == "false":
+            return other
+        if other.text == "false":
+            return self
+        return Term(f"(or {self.text} {other.text})")
+
+    def __xor__(self, other):
+        other = lift(other)
+        if self.text == "false":
+            return other
+        if other.text == "false":
+            return self
+        if self.text == "true":
+            return ~other
+        if other.text == "true":
+            return ~self
+        return Term(f"(xor {self.text} {other.text})")
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+
+def lift(value):
+    if isinstance(value, Term):
+        return value
+    return Term("true" if value else "false")
+
+
+class Prover:
+    """One z3 process; nets become define-funs and every check runs between push and pop."""
+
+    def __init__(self, timeout, rlimit):
+        try:
+            self.process = subprocess.Popen(["z3", "-in"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                                            stderr=subprocess.STDOUT, text=True)
+        except OSError as error:
+            raise SystemExit(f"eco_cones: cannot start z3: {error}")
+        self.lines = [f"(set-option :timeout {int(timeout * 1000)})", f"(set-option :rlimit {rlimit})"]
+        self.variables = {}
+        self.defined = 0
+        self.results = {}
+        self.counts = defaultdict(lambda: defaultdict(int))
+        self.seconds = 0.0
+
+    def variable(self, key):
+        symbol = self.variables.get(key)
+        if symbol is None:
+            symbol = f"v{len(self.variables)}"
+            self.variables[key] = symbol
+            self.lines.append(f"(declare-const {symbol} Bool)")
+        return symbol
+
+    def term(self, netlist, net, rename=None):
+        """Symbol or constant of a net, keyed at the boundary exactly as evaluate keys it."""
+        terms = netlist.terms
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in terms:
+                stack.pop()
+                continue
+            if current is None:
+                terms[current] = "false"
+                stack.pop()
+                continue
+            constant = re.fullmatch(r"\d+'b([01])", current)
+            if constant:
+                terms[current] = "true" if constant.group(1) == "1" else "false"
+                stack.pop()
+                continue
+            if current in netlist.alias:
+                source = netlist.alias[current]
+                if source in terms:
+                    terms[current] = terms[source]
+                    stack.pop()
+                else:
+                    stack.append(source)
+                continue
+            if current not in netlist.driver:
+                if netlist.ports.get(current) == "input":
+                    terms[current] = self.variable("port:" + current)
+                else:
+                    terms[current] = "false"
+                stack.pop()
+                continue
+            inst, pin = netlist.driver[current]
+            cell, pins = netlist.instances[inst]
+            info = netlist.cells[cell]
+            if info["kind"] == "boundary":
+                key = (rename or {}).get(inst, inst)
+                terms[current] = self.variable(f"{key}/{pin}")
+                stack.pop()
+                continue
+            pending = [pins.get(p) for p in info["inputs"] if pins.get(p) not in terms]
+            if pending:
+                stack.extend(pending)
+                continue
+            env = {p: Term(terms[pins.get(p)]) for p in info["inputs"]}
+            # A buffer's net takes its input's symbol, so copies of a net
+            # compare as one and share a cached answer.
+            text = lift(eval(info["compiled"][pin], {}, env)).text
+            if text.startswith("("):
+                text = self.define(text)
+            terms[current] = text
+            stack.pop()
+        return terms[net]
+
+    def define(self, text):
+        symbol = f"d{self.defined}"
+        self.defined += 1
+        self.lines.append(f"(define-fun {symbol} () Bool {text})")
+        return symbol
+
+    def equal(self, left, right, kind):
+        """True when proved equal, False when refuted, None when z3 gives no answer."""
+        counts = self.counts[kind]
+        counts["checks"] += 1
+        if left == right:
+            counts["proved"] += 1
+            return True
+        key = (left, right) if left < right else (right, left)
+        if key not in self.results:
+            started = time.monotonic()
+            self.lines.append(f"(push)\n(assert (distinct {left} {right}))\n(check-sat)\n(pop)\n(echo \"done\")\n")
+            try:
+                self.process.stdin.write("\n".join(self.lines))
+                self.process.stdin.flush()
+            except BrokenPipeError:
+                raise SystemExit("eco_cones: z3 stopped")
+            self.lines = []
+            answers = []
+            while True:
+                line = self.process.stdout.readline()
+                if not line:
+                    raise SystemExit("eco_cones: z3 stopped")
+                line = line.strip()
+                if line == "done":
+                    break
+                answers.append(line)
+            if len(answers) != 1 or answers[0] not in ("sat", "unsat", "unknown"):
+                raise SystemExit(f"eco_cones: z3 answered {' '.join(answers)[:300]}")
+            self.results[key] = {"unsat": True, "sat": False}.get(answers[0])
+            self.seconds += time.monotonic() - started
+        result = self.results[key]
+        counts[{True: "proved", False: "refuted", None: "undecided"}[result]] += 1
+        return result
+
+    def self_check(self):
+        # A decode of 40 outputs is 0 on every random pattern, so it must be refuted against 0.
+        value = MASK
+        decode = Term("true")
+        for number in range(40):
+            key = f"self_check/Q{number}"
+            if number % 2:
+                value &= ~boundary_value(key) & MASK
+                decode = decode & ~Term(self.variable(key))
+            else:
+                value &= boundary_value(key)
+                decode = decode & Term(self.variable(key))
+        a, b = Term(self.variable("self_check/A")), Term(self.variable("self_check/B"))
+        if value != 0:
+            raise SystemExit("eco_cones: the self-check decode is not rare on the random patterns")
+        if self.equal(decode.text, "false", "self-check") is not False:
+            raise SystemExit("eco_cones: z3 did not refute a decode that differs from 0")
+        if self.equal((~(a & b)).text, (~a | ~b).text, "self-check") is not True:
+            raise SystemExit("eco_cones: z3 did not prove De Morgan's law")
+        log("z3 self-check: a 40-input decode that simulation sees as 0 is refuted, De Morgan's law is proved")
+
+    def summary(self):
+        for kind, counts in self.counts.items():
+            log(f"z3 {kind}: {counts['checks']} checks, {counts['proved']} proved, "
+                f"{counts['refuted']} refuted, {counts['undecided']} undecided")
+        total = sum(counts["checks"] for counts in self.counts.values())
+        log(f"z3: {total} checks, {len(self.results)} solver calls, {self.seconds:.1f} s in the solver, "
+            f"{len(self.variables)} variables, {self.defined} nets defined")
+
+    def close(self):
+        self.process.stdin.close()
+        self.process.wait()
+
+
+def support(netlist, net, bits, memo):
+    """Boundary outputs that a net reads, as a bit set over the keys of boundary_value."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        if current is None or re.fullmatch(r"\d+'b[01]", current):
+            memo[current] = 0
+            stack.pop()
+            continue
+        if current in netlist.alias:
+            source = netlist.alias[current]
+            if source in memo:
+                memo[current] = memo[source]
+                stack.pop()
+            else:
+                stack.append(source)
+            continue
+        if current not in netlist.driver:
+            key = "port:" + current if netlist.ports.get(current) == "input" else None
+            memo[current] = 1 << bits.setdefault(key, len(bits)) if key else 0
+            stack.pop()
+            continue
+        inst, pin = netlist.driver[current]
+        cell, pins = netlist.instances[inst]
+        info = netlist.cells[cell]
+        if info["kind"] == "boundary":
+            memo[current] = 1 << bits.setdefault(f"{inst}/{pin}", len(bits))
+            stack.pop()
+            continue
+        pending = [pins.get(p) for p in info["inputs"] if pins.get(p) not in memo]
+        if pending:
+            stack.extend(pending)
+            continue
+        found = 0
+        for p in info["inputs"]:
+            found |= memo[pins.get(p)]
+        memo[current] = found
+        stack.pop()
+    return memo[net]
+
+
 def endpoints(netlist):
     """Inputs of registers, clock gates, macros and pads, by instance and pin."""
     found = {}
@@ -378,7 +639,13 @@ def main():
     parser.add_argument("--max-cells", type=int, default=2000)
     parser.add_argument("--sweep", action="store_true",
                         help="remove the logic left without loads; by default it stays in place, unloaded")
+    parser.add_argument("--prover-timeout", type=float, default=60.0, help="s for one z3 check")
+    parser.add_argument("--prover-rlimit", type=int, default=20000000,
+                        help="z3 resource limit for one check, which unlike the timeout gives the same answer on every run")
     args = parser.parse_args()
+
+    prover = Prover(args.prover_timeout, args.prover_rlimit)
+    prover.self_check()
 
     cells = parse_liberty(args.liberty)
     frozen = Netlist(args.frozen, cells, "frozen layout")
@@ -402,8 +669,17 @@ def main():
     # compare every endpoint of the two syntheses, which scan and repair have not touched
     frozen_ends = endpoints(before)
     changed_ends = endpoints(changed)
+    new_instances = {inst for inst, _ in changed_ends if inst not in before.instances}
+    bits = {}
+    for inst in sorted(new_instances):
+        cell, pins = changed.instances[inst]
+        for pin in cells[cell]["outputs"]:
+            bits.setdefault(f"{inst}/{pin}", len(bits))
+    new_outputs = (1 << len(bits)) - 1
+    changed_support, frozen_support = {}, {}
     differ = []
     new_registers = []
+    exact = defaultdict(int)
     for key, net in sorted(changed_ends.items()):
         inst, pin = key
         if inst not in before.instances:
@@ -416,6 +692,25 @@ def main():
             continue
         if evaluate(changed, net) != evaluate(before, frozen_ends[key]):
             differ.append(key)
+            continue
+
+        # Simulation misses rare events such as one term of a wide OR, so an
+        # endpoint whose support changed (every reader of a new register among
+        # them) is proved or refuted by z3, and only a proof keeps it unchanged.
+        reads = support(changed, net, bits, changed_support)
+        if reads == support(before, frozen_ends[key], bits, frozen_support):
+            continue
+        exact["support"] += 1
+        if reads & new_outputs:
+            exact["new registers"] += 1
+        same = prover.equal(prover.term(changed, net), prover.term(before, frozen_ends[key]), "endpoint")
+        if same is not True:
+            differ.append(key)
+            exact["refuted" if same is False else "undecided"] += 1
+            log(f"  {inst}/{pin} equal in simulation but {'refuted' if same is False else 'not proved'} by z3")
+    log(f"{exact['support']} endpoints equal in simulation with a changed support, {exact['new registers']} of them "
+        f"reading new registers, checked by z3: {exact['refuted']} refuted, {exact['undecided']} undecided")
+    del changed_support, frozen_support
     gone = sorted({i for i, _ in frozen_ends} - {i for i, _ in changed_ends})
     if gone:
         raise SystemExit(f"eco_cones: {len(gone)} registers or macros of the layout are gone in the change, such as {gone[:5]}")
@@ -472,9 +767,14 @@ def main():
             raise SystemExit(f"eco_cones: new instance {inst} ({cell}) is not a register")
         clock = evaluate(changed, pins["CLK"])
         choices = spare_flops.get((cell, clock), [])
-        if not choices:
+        clock_term = prover.term(changed, pins["CLK"])
+        for spare in choices:
+            if prover.equal(clock_term, prover.term(frozen, frozen.instances[spare][1].get("CLK")), "clock") is True:
+                break
+        else:
             raise SystemExit(f"eco_cones: no spare {cell} left on the clock of {inst}")
-        register_map[inst] = choices.pop(0)
+        choices.remove(spare)
+        register_map[inst] = spare
     for inst, spare in register_map.items():
         log(f"  register {inst} takes {spare}")
         if spare in places:
@@ -497,22 +797,33 @@ def main():
         new_nets.append(name)
         return name
 
+    serving = [None]
+
     def build(net, near):
         if net in built:
             return built[net]
         value = evaluate(changed, net)
         if value in (0, MASK):
-            out = new_net("tie")
-            cell = "sg13g2_tiehi" if value else "sg13g2_tielo"
-            pin = "L_HI" if value else "L_LO"
-            new_gates.append({"cell": cell, "pins": {pin: out}, "output": pin, "near": near, "source": "constant"})
-            built[net] = ("new", out)
-            return built[net]
+            constant = "true" if value else "false"
+            if prover.equal(prover.term(changed, net), constant, "constant") is True:
+                out = new_net("tie")
+                cell = "sg13g2_tiehi" if value else "sg13g2_tielo"
+                pin = "L_HI" if value else "L_LO"
+                new_gates.append({"cell": cell, "pins": {pin: out}, "output": pin, "near": near, "source": "constant"})
+                built[net] = ("new", out)
+                return built[net]
+            log(f"  {serving[0]}: {net} is {constant} on every pattern but not proved constant")
+
+        # take the nearest net of the layout that z3 proves equal
         if value in index:
-            candidates = index[value]
-            best = min(candidates, key=lambda n: distance(frozen.driver[n][0], near))
-            built[net] = ("tap", best)
-            return built[net]
+            wanted = prover.term(changed, net)
+            candidates = sorted(index[value], key=lambda n: distance(frozen.driver[n][0], near))
+            for candidate in candidates:
+                same = prover.equal(wanted, prover.term(frozen, candidate), "tap")
+                if same is True:
+                    built[net] = ("tap", candidate)
+                    return built[net]
+                log(f"  {serving[0]}: tap {candidate} for {net} {'refuted' if same is False else 'not proved'}")
         if net not in changed.driver:
             raise SystemExit(f"eco_cones: net {net} of the change has no driver and no match in the layout")
         inst, pin = changed.driver[net]
@@ -587,7 +898,7 @@ def main():
         g = evaluate(frozen, old_net)
         f = evaluate(changed, net)
         nets = [n for n in cone(net) if evaluate(changed, n) not in (0, MASK)]
-        best = None
+        matches = []
         for cell, gate_pins, form, width in forms:
             if width == 1:
                 pairs = [(a, None) for a in nets]
@@ -599,8 +910,21 @@ def main():
                 if form(g, va, vb) != f:
                     continue
                 total = 1 + cost(a, set()) + (cost(b, set()) if b else 0)
-                if best is None or total < best[0]:
-                    best = (total, cell, gate_pins, a, b)
+                matches.append((total, len(matches), cell, gate_pins, form, a, b))
+
+        # take the cheapest form that z3 proves equal to the changed input
+        best = None
+        wanted = prover.term(changed, net)
+        old_term = Term(prover.term(frozen, old_net))
+        for total, _, cell, gate_pins, form, a, b in sorted(matches):
+            a_term = Term(prover.term(changed, a))
+            b_term = Term(prover.term(changed, b)) if b else Term("false")
+            same = prover.equal(lift(form(old_term, a_term, b_term)).text, wanted, "form")
+            if same is True:
+                best = (total, cell, gate_pins, a, b)
+                break
+            log(f"  {inst}/{pin}: {cell} of the old input with {a}{' and ' + b if b else ''} "
+                f"{'refuted' if same is False else 'not proved'}")
         if best is None:
             return None
         total, cell, gate_pins, a, b = best
@@ -622,12 +946,51 @@ def main():
         net = changed.instances[inst][1][pin]
         if inst in register_map and pin == "CLK":
             continue
+        serving[0] = f"{inst}/{pin}"
         source = None
         if inst not in register_map and cost(net, set()) > 3:
             source = resubstitute(inst, pin, net, near)
         if source is None:
             source = build(net, near)
         connections.append((target, pin, source))
+
+    # prove every rebuilt input against the changed synthesis
+    gate_of = {gate["pins"][gate["output"]]: gate for gate in new_gates}
+    patched = {}
+
+    def patched_term(source):
+        if source[0] == "tap":
+            return prover.term(frozen, source[1])
+        if source[0] == "register":
+            return prover.variable(f"{source[1]}/{source[2]}")
+        stack = [source[1]]
+        while stack:
+            out = stack[-1]
+            if out in patched:
+                stack.pop()
+                continue
+            gate = gate_of[out]
+            inputs = {p: v for p, v in gate["pins"].items() if p != gate["output"]}
+            pending = [v[1] for v in inputs.values() if v[0] == "new" and v[1] not in patched]
+            if pending:
+                stack.extend(pending)
+                continue
+            env = {p: Term(patched[v[1]] if v[0] == "new" else patched_term(v)) for p, v in inputs.items()}
+            text = lift(eval(cells[gate["cell"]]["compiled"][gate["output"]], {}, env)).text
+            if text.startswith("("):
+                text = prover.define(text)
+            patched[out] = text
+            stack.pop()
+        return patched[source[1]]
+
+    for target, pin, source in connections:
+        wanted = prover.term(changed, changed.instances[target][1][pin])
+        if prover.equal(patched_term(source), wanted, "patch") is not True:
+            raise SystemExit(f"eco_cones: the patched {target}/{pin} is not proved equal to the changed synthesis")
+    log(f"{len(connections)} patched inputs proved equal to the changed synthesis")
+    prover.summary()
+    prover.close()
+
     # register outputs: their nets in the layout carry the change's names
     register_nets = {}
     for inst, spare in register_map.items():
