@@ -14,8 +14,14 @@ export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2
 
 # Repair after global routing
 # The repair keeps 0.15 ns. It was raised from 0.05 ns for the window table's
-# register-write path (reg_address to start_word), which came out of detailed
-# routing 0.03 ns short at the slow corner. The estimate at global routing
-# gives that path more than 0.15 ns, so the routed result stayed the same
-# (run 24), and the path needs a repair on the routed database.
+# register-write path (reg_address to start_word), which the estimate at global
+# routing reads far better than the sign-off does, so the routed repair below
+# takes that path.
 export SETUP_SLACK_MARGIN = 0.15
+
+# Repair on the routed database
+# The sign-off reads the slow corner with its own extraction and 11% more wire
+# capacitance than the flow's. The window table's path read +0.45 ns in the
+# flow and -0.030 ns at sign-off (run 24), so the repair keeps 0.5 ns in the
+# flow's reading.
+export ROUTED_SETUP_MARGIN = 0.5

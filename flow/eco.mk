@@ -34,6 +34,12 @@ eco2-src:
 	  echo "eco2-src: $(ECO2_SRC) is up to date"; exit 0; fi; \
 	python3 scripts/eco_tree.py --out $(ECO2_SRC) $(ECO_PATCHES) $(ECO2_PATCHES) && echo $$stamp > $(ECO2_SRC)/.stamp
 
+# Setup margin of the repair on the routed ECO database
+# The ECO's own repair sees placement estimates only, and the sign-off's
+# extraction reads 11% more wire capacitance than the flow's. The new cones on
+# spare gates missed by up to 0.197 ns at sign-off without this repair (run 24).
+ECO_ROUTED_SETUP_MARGIN := 0.5
+
 # Compare the frozen layout with the changed synthesis and write the database edits
 eco-plan: eco-synth
 	python3 scripts/eco_cones.py --liberty $(ECO_LIBERTY) \

@@ -52,7 +52,7 @@ lp-route: lp-cts
 	$(MAKE) route $(GLP_FLOW_VARS)
 
 lp-finish: lp-route
-	$(MAKE) finish $(GLP_FLOW_VARS)
+	$(MAKE) routed-repair finish $(GLP_FLOW_VARS)
 
 # Worst path of each class on a stage's database: make lp-paths PATH_STAGE=4_cts
 lp-paths:
