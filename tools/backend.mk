@@ -31,7 +31,7 @@ drop-stale:
 	      echo "drop-stale: flow/$$hook is newer than $$stage.odb"; rm -f $(FLOW_RESULTS)/$$stage.odb; fi; \
 	  done; done
 
-.PHONY: drop-stale cts grt route finish layout-picture
+.PHONY: drop-stale cts grt route routed-repair finish layout-picture
 
 cts: drop-stale
 	$(ORFS_BACKEND) cts
@@ -42,6 +42,26 @@ grt: drop-stale
 
 route: drop-stale
 	$(ORFS_BACKEND) route
+
+# Repair on the routed database, for a level whose settings give it a margin
+# The routed database is kept as 5_2_route_unrepaired.odb, and the repair runs
+# again when that database, the scripts or the margin change.
+ROUTED_SETUP_MARGIN = $(call config_value,ROUTED_SETUP_MARGIN)
+ROUTED_HOLD_MARGIN ?= 0
+ROUTED_REPAIR_RUN = RUN_SCRIPT=$(LAYOUT_ROOT)/flow/routed_repair.tcl ROUTED_REPAIR_HOOK=$(LAYOUT_ROOT)/tools/routed_repair.tcl \
+  ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN)
+routed-repair:
+	@if [ -z "$(ROUTED_SETUP_MARGIN)" ]; then echo "routed-repair: no ROUTED_SETUP_MARGIN in $(FLOW_CONFIG)"; exit 1; fi
+	@cd $(FLOW_RESULTS) && if [ ! -f 5_2_route.repair ] || [ 5_2_route.odb -nt 5_2_route.repair ]; then \
+	  cp 5_2_route.odb 5_2_route_unrepaired.odb; rm -f 5_2_route.repair; fi
+	@stamp=$$(cat $(FLOW_RESULTS)/5_2_route_unrepaired.odb $(LAYOUT_ROOT)/flow/routed_repair.tcl \
+	  $(LAYOUT_ROOT)/flow/global_route.tcl $(LAYOUT_ROOT)/flow/modes.tcl $(LAYOUT_ROOT)/tools/routed_repair.tcl \
+	  | sha256sum | cut -c1-16)-$(ROUTED_SETUP_MARGIN)-$(ROUTED_HOLD_MARGIN); \
+	if [ -f $(FLOW_RESULTS)/5_2_route.repair ] && [ "$$(cat $(FLOW_RESULTS)/5_2_route.repair)" = "$$stamp" ]; then \
+	  echo "routed-repair: $(FLOW_RESULTS)/5_2_route.odb is up to date"; exit 0; fi; \
+	$(ORFS) $(ROUTED_REPAIR_RUN) ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) ROUTED_REPAIR_IN=5_2_route_unrepaired.odb \
+	  ROUTED_REPAIR_SDC=5_1_grt.sdc ROUTED_REPAIR_OUT=$(FLOW_RESULTS)/5_2_route.odb RUN_LOG_NAME_STEM=5_2_routed_repair run && \
+	echo $$stamp > $(FLOW_RESULTS)/5_2_route.repair
 
 # Final DEF from the router's database, then the merged GDS with seal ring and fill
 finish: drop-stale
