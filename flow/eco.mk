@@ -34,11 +34,14 @@ eco2-src:
 	  echo "eco2-src: $(ECO2_SRC) is up to date"; exit 0; fi; \
 	python3 scripts/eco_tree.py --out $(ECO2_SRC) $(ECO_PATCHES) $(ECO2_PATCHES) && echo $$stamp > $(ECO2_SRC)/.stamp
 
-# Setup margin of the repair on the routed ECO database
-# The ECO's own repair sees placement estimates only, and the sign-off's
-# extraction reads 11% more wire capacitance than the flow's. The new cones on
-# spare gates missed by up to 0.197 ns at sign-off without this repair (run 24).
-ECO_ROUTED_SETUP_MARGIN := 0.5
+# Repair on the routed ECO database
+# The ECO's own repair sees placement estimates only. The late change's count
+# runs through spare gates on long wires, which the sign-off reads about 10%
+# slower than the flow's extraction does: at a margin of 0.5 ns in the flow's
+# reading it still missed by 0.047 ns (run 25). The repair therefore reads the
+# ECO's own cells with a late derate of 1.15 in place of 1.05, and keeps 0.15 ns.
+ECO_ROUTED_SETUP_MARGIN := 0.15
+ECO_ROUTED_DERATE := 1.15
 
 # Compare the frozen layout with the changed synthesis and write the database edits
 eco-plan: eco-synth

@@ -32,9 +32,10 @@ if {$fillers} {
 puts "routed_repair: $fillers fill cells taken out"
 
 # Hold the cells of a frozen layout
-# An ECO level names the frozen DEF. Its cells keep their size and place,
-# and so does every register and clock cell, while spare gates that the ECO
-# took and the cells that it added may be sized. Nets may still get buffers.
+# An ECO level names the frozen DEF. Its cells and spares keep their size and
+# place, and so does every register and clock cell, while the cells that the
+# ECO added may be sized. Nets may still get buffers. A spare that is sized
+# and legalized counts as a moved cell.
 set held 0
 set ::routed_repair_touched {}
 set ::routed_repair_locked {}
@@ -60,7 +61,7 @@ if {[info exists ::env(ROUTED_REPAIR_FROZEN_DEF)] && $::env(ROUTED_REPAIR_FROZEN
     if {[$master isSequential] || [string match clkbuf_* $name] || [string match *slgcp* [$master getName]]} {
       set keep 1
     }
-    if {[string match spare_* $name] && [$inst isDoNotTouch]} {
+    if {[string match spare_* $name]} {
       set keep 1
     }
     if {$keep} {
@@ -77,6 +78,31 @@ if {[info exists ::env(ROUTED_REPAIR_FROZEN_DEF)] && $::env(ROUTED_REPAIR_FROZEN
   }
 }
 puts "routed_repair: $held cells held"
+
+# Read the ECO's own cells as the sign-off's slow corner does
+# The sign-off extracts 11% more wire capacitance at the slow corner than the
+# flow. The cells that an ECO adds or takes from the spares drive long wires,
+# and their delays come out up to 10% later there, while the frozen paths
+# agree within a few percent. Their late delays take the level's derate in
+# place of the constraints' 1.05.
+if {[info exists frozen] && [info exists ::env(ROUTED_ECO_DERATE)] && $::env(ROUTED_ECO_DERATE) ne ""} {
+  set eco_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILLER* $name] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    if {![dict exists $frozen $name] || [string match spare_* $name]} {
+      lappend eco_cells $name
+    }
+  }
+  foreach mode {func shift bist} {
+    set_mode $mode
+    set_timing_derate -late -cell_delay $::env(ROUTED_ECO_DERATE) [get_cells $eco_cells]
+  }
+  set_mode func
+  puts "routed_repair: late derate $::env(ROUTED_ECO_DERATE) on [llength $eco_cells] cells of the ECO"
+}
 
 # Repair on extracted wires, routing each round
 source $::env(ROUTED_REPAIR_HOOK)
