@@ -39,8 +39,11 @@ eco2-src:
 # runs through spare gates on long wires, which the sign-off reads about 10%
 # slower than the flow's extraction does: at a margin of 0.5 ns in the flow's
 # reading it still missed by 0.047 ns (run 25). The repair therefore reads the
-# ECO's own cells with a late derate of 1.15 in place of 1.05, and keeps 0.15 ns.
-ECO_ROUTED_SETUP_MARGIN := 0.15
+# ECO's own cells with a late derate of 1.15 in place of 1.05. The register
+# read through the ECO's mux also crosses frozen cells on long wires, which
+# the derate leaves out, and it missed by 0.013 ns with 0.15 ns kept, so the
+# repair keeps 0.35 ns. Paths of frozen cells alone read more than that.
+ECO_ROUTED_SETUP_MARGIN := 0.35
 ECO_ROUTED_DERATE := 1.15
 
 # Compare the frozen layout with the changed synthesis and write the database edits

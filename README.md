@@ -187,6 +187,7 @@ where memory allows, and the project's own checks of every level.
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only its SIGNOFF PASS signs the chip off. It also needs the IHP
 SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD,
-OpenSTA, Verilator, Yosys, KLayout and Python 3. Synthesis, place and route,
+OpenSTA, Verilator, Yosys, KLayout, Python 3 and the Z3 solver (`z3`, which
+proves the ECO patches' cones). Synthesis, place and route,
 simulation and equivalence run on the team's own tools; `tools/README.rst`
 names them with their versions and says which runs each step.
