@@ -42,8 +42,11 @@ eco2-src:
 # ECO's own cells with a late derate of 1.15 in place of 1.05. The register
 # read through the ECO's mux also crosses frozen cells on long wires, which
 # the derate leaves out, and it missed by 0.013 ns with 0.15 ns kept, so the
-# repair keeps 0.35 ns. Paths of frozen cells alone read more than that.
-ECO_ROUTED_SETUP_MARGIN := 0.35
+# repair aims at 0.35 ns. Paths of frozen cells alone read more than that.
+# The late change's first round toward 0.35 ns gained too little and was
+# taken back (run 25), so it repairs to 0.15 ns first and then to 0.35 ns.
+ECO_ROUTED_SETUP_MARGIN := 0.15 0.35
+ECO2_ROUTED_SETUP_MARGIN := 0.35
 ECO_ROUTED_DERATE := 1.15
 
 # Compare the frozen layout with the changed synthesis and write the database edits
