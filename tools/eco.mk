@@ -28,7 +28,7 @@ eco-route: eco-plan
 	  RUN_LOG_NAME_STEM=6_0_eco run
 	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco-route: the ECO wrote no database"; exit 1; }
 	mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_eco.odb
-	$(ORFS) FLOW_VARIANT=eco $(ROUTED_REPAIR_RUN) ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ROUTED_ECO_DERATE=$(ECO_ROUTED_DERATE) \
+	$(ORFS) FLOW_VARIANT=eco $(ROUTED_REPAIR_RUN) ROUTED_SETUP_MARGIN="$(ECO_ROUTED_SETUP_MARGIN)" ROUTED_ECO_DERATE=$(ECO_ROUTED_DERATE) \
 	  ROUTED_REPAIR_IN=6_1_eco.odb ROUTED_REPAIR_SDC=eco_start.sdc ROUTED_REPAIR_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	  ROUTED_REPAIR_FROZEN_DEF=$(FINAL_DEF) RUN_LOG_NAME_STEM=6_0_routed_repair run
 	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco-route: the routed repair wrote no database"; exit 1; }
