@@ -20,11 +20,9 @@ except = ["spare_*"]
 reason = "spare flops take the names of the new registers; the old clock gate enables of swap_ctrl, which the changed cones replace, stay in place without loads"
 
 # Instances changed against the frozen layout
-# The patch adds 121 cells and renames 32 spare flops; the ECO's repair and the
-# routed repair add about 250 buffers (410 in all in run 25).
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 400
 
 [[goal]]
 figure = "cells_moved"

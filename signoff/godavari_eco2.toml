@@ -21,7 +21,7 @@ reason = "spare flops take the names of the new registers; the old clock gate en
 
 # Instances changed against the frozen layout
 # The patch adds 263 cells and renames 36 spare flops; the ECO's repair and the
-# routed repair add about 330 buffers (about 640 in all in run 25).
+# routed repair add about 330 buffers (626 in all in run 25).
 [[goal]]
 figure = "cells_added"
 max = 800
