@@ -198,27 +198,28 @@ Budgets
 -------
 
 ========================================  ==================  ===================
-Figure                                    Target              Run 24
+Figure                                    Target              Run 25
 ========================================  ==================  ===================
-power on the workload, typical corner     at most 10.6 mW     not recorded
+power on the workload, typical corner     at most 10.6 mW     9.046 mW
 idle against full load, routed            at most 16%         15.95%
-setup slack, slow corner, ``func``        at least 0          -0.030 ns (miss)
+setup slack, slow corner, ``func``        at least 0          +0.096 ns
 setup slack, slow corner, ``shift``       at least 0          +9.438 ns
-setup slack, slow corner, ``bist``        at least 0          -0.030 ns (miss)
+setup slack, slow corner, ``bist``        at least 0          +0.096 ns
 hold slack, slow / fast corner            at least 0          +0.155 / +0.047 ns
+port skew                                 at most 0.6 ns      0.176 ns
 static IR drop                            at most 3%          0.14% (1.71 mV)
 trunk processing                          at most 800 cycles  797 cycles
-cells after synthesis                     about 55,000        53,267
+cells after synthesis                     about 55,000        53,237
 ========================================  ==================  ===================
 
-Run 24 laid the revision out again from the mended RTL of release 1.3. Its
-setup miss of 0.030 ns on one window table write path stands in
-``tb/pending`` until a repair of the routed database exists, and its sign-off
-had not written its power figure when the run ended. Run 23's layout of the
-earlier RTL measured 9.283 mW.
-
-Run 23 records the remaining checks: DRC, LVS, equivalence, coverage and
-mutants.
+Run 25 is the layout of the mended RTL of release 1.3 with a timing repair on
+the routed database. The sign-off reads the slow corner with more wire
+capacitance than the flow's extraction, and the repair after global routing
+had left one window table write path 0.030 ns short in run 24. The routed
+repair keeps 0.5 ns in the flow's reading, and it sized one gate of that path.
+The sign-off is SIGNOFF OPEN on the top-layer tool row alone, with DRC 0,
+LVS clean, every register equivalent, coverage of 98.97% of lines and 98.10%
+of branches, and 26 of 30 and 18 of 20 control mutants caught.
 
 Layout
 ------
@@ -233,8 +234,9 @@ The revision runs the swap hold level's bench unchanged, with every run
 passing on the RTL and in gate simulation. Three kinds of check cover the
 gates:
 
-- The sign-off's mutant draws (run 23). Seven mutants survive, four of the
-  whole draw and three of the control draw, and run 23 gives each reason.
+- The sign-off's mutant draws. Six mutants survive in run 25, four of the
+  whole draw and two of the control draw, and run 23 gives each reason. The
+  seventh survivor of run 23 is caught.
 - A held-open check of each new gate, run on scratch copies of the sources
   while the gates were written. The enable of each gate was tied high, and
   the unit benches and the chip bench were run. Ten of the branch engine's 14
@@ -250,7 +252,7 @@ gates:
   of the time fraction held open is the released chip's behaviour, and no
   bench can tell it apart.
 - The project's checks of the level, each with its bad input (``make
-  project-checks-lp``, 15 of 15 in run 23).
+  project-checks-lp``, 15 of 15 in run 25).
 
 Review findings
 ---------------

@@ -6,7 +6,8 @@ Release 1.3
 
 Release 1.3 mends four faults of the RTL that were seen at the pins of every
 level, adds the low-power revision, ``godavari_lp`` (*Godavari-BRC low-power
-revision*), and lays out every level again from the mended RTL (run 24).
+revision*), and lays out every level again from the mended RTL (runs 24
+and 25).
 
 - A trunk frame that ends on its first byte after the start-of-frame
   delimiter takes no frame buffer. Such a runt had kept its buffer for good,
@@ -33,28 +34,32 @@ interface*, *specification*, *integration notes*, *protocol models*).
 The swap hold is now built with the late change as one ECO on the frozen
 routed database, by the same cone comparison that builds the late change. The
 metal-only ECO of releases 1.1 to 1.2.1 names nets of the release 1.1
-database and runs at commit eedeada. The final DEF sums of the three
-released levels are new (``runs/released_def_sums.txt``).
+database and runs at commit eedeada. The comparison proves every net of the
+layout that a patch reuses, and every endpoint that it leaves alone, with an
+SMT solver. Both ECO levels and the revision get a timing repair on the routed
+database, which holds the frozen cells of an ECO level in size and place. The
+final DEF sums of the two ECO levels are new (``runs/released_def_sums.txt``).
 
 The low-power revision has 129 more clock gates than the swap hold's function,
 each enabled exactly by its group's load condition, and a clock tree that
 spaces its own cells and uses no 16x cells. It is pin-compatible with the
-released chip.
+released chip and draws 9.05 mW on the workload.
 
-Run 24 laid out every level from the mended RTL. The frozen chip and the
-grade are SIGNOFF OPEN on the top-layer tool row alone (setup +0.464 ns and
-+0.147 ns, hold +0.074 ns and +0.059 ns at the fast corner, power 13.60 mW and
-13.97 mW). The late change misses setup by 0.197 ns on its count logic of
-branch 3, and the revision by 0.030 ns on one window table write path,
-with its routed idle share at 15.95%; both misses stand in ``tb/pending``. The swap hold's layout was
-built, but fails equivalence on two registers (``core_busy`` and
-``reg_rdata[2]``), so it is not released.
+Run 24 laid out the frozen chip and the grade from the mended RTL, and run 25
+the late change, the swap hold and the revision. Every level is SIGNOFF OPEN
+on the top-layer tool row alone:
+
+==================  ==========  ==========  ==========  ==========  ==========
+Figure              godavari    eco         eco2        125         lp
+==================  ==========  ==========  ==========  ==========  ==========
+setup, slow         +0.464 ns   +0.138 ns   +0.077 ns   +0.147 ns   +0.096 ns
+hold, fast          +0.074 ns   +0.074 ns   +0.072 ns   +0.059 ns   +0.047 ns
+power, workload     13.60 mW    13.61 mW    13.63 mW    13.97 mW    9.05 mW
+trunk processing    797         797         797         798         797
+==================  ==========  ==========  ==========  ==========  ==========
 
 Open in release 1.3:
 
-* A repair of the routed database for the setup misses of ``godavari_eco``
-  and ``godavari_lp``, the swap hold's ECO edits that fail equivalence, and
-  the sign-offs of those three levels after it.
 * One clean ``make signoff`` of all five levels that repeats the new DEF
   sums.
 * Eight of the revision's gates pass every bench with their enable held

@@ -387,3 +387,30 @@ decided something.
      - 0
      - 
      - idle 15.95% routed; DRC still running when the run ended
+   * - 25 ``godavari_lp``, routed repair at 0.5 ns, SIGNOFF OPEN on the tool row alone
+     - d33f386
+     - GDS, sign-off
+     - 0.096
+     - 0
+     - 0.047
+     - 0
+     - 0
+     - 9.046 mW; idle 15.95% routed; 26/30 and 18/20 mutants; 98.97/98.10%
+   * - 25 ``godavari_eco``, proved cones, routed repair with the ECO cells derated, SIGNOFF OPEN on the tool row alone
+     - 960873b
+     - GDS, sign-off
+     - 0.138
+     - 0
+     - 0.074
+     - 0
+     - 0
+     - 0 frozen cells moved, 364 cells added; repairs to 0.5 ns and to 0.15 ns had left -0.047 and -0.013 ns
+   * - 25 ``godavari_eco2``, proved cones, routed repair with the ECO cells derated, SIGNOFF OPEN on the tool row alone
+     - 78d5cd1
+     - GDS, sign-off
+     - 0.077
+     - 0
+     - +0.201 / +0.072 nsW
+     - 0
+     - 0; 24 of 24W
+     - equivalence passes (``core_busy`` now patched); 0 frozen cells moved, 626 cells added

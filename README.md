@@ -14,11 +14,9 @@ This is release 1.3. It mends four faults of the RTL that were found at the
 pins of every level (a one-byte runt that kept a frame buffer, a frame that
 caught up with the transmitter's reads, a software reset that cancelled a
 counted swap, a logical address torn during the header), adds the
-low-power revision, and lays out every level again. The frozen chip and the
-grade sign off on the mended RTL with one tool row open. The late change and
-the revision miss setup, and the swap hold's new layout fails equivalence
-(see Open items). The levels share the 2,570.40 um die, pad ring and SRAM
-sites:
+low-power revision, and lays out every level again. Each level signs off on
+the mended RTL with one tool row open (see Open items). The levels share the
+2,570.40 um die, pad ring and SRAM sites:
 
 | Level | What it is |
 |---|---|
@@ -37,34 +35,34 @@ outside the build and run at commit eedeada.
 
 ## Targets and results
 
-Every figure comes from run 24, which laid out and signed off the levels
-from the mended RTL (`runs/24_release_1_3.rst`), unless the cell names
-another run in `runs/`. The late change's sign-off was killed for lack of
-memory after it had missed setup, and the swap hold's layout fails equivalence, so
-both columns are incomplete.
+The frozen chip's and the grade's figures come from run 24
+(`runs/24_release_1_3.rst`), and those of the late change, the swap hold and
+the revision from run 25 (`runs/25_routed_repair.rst`), which added a timing
+repair on the routed database and proved ECO patches, unless the cell names
+another run in `runs/`.
 
 | Target | Specification | `godavari` | `godavari_eco` | `godavari_eco2` | `godavari_125` | `godavari_lp` |
 |---|---|---|---|---|---|---|
 | Core clock; MDC | 8.5106 ns, 8.0 ns for the grade; MDC at least 400 ns | 8.5106 ns; 408.51 ns | 8.5106 ns; 408.51 ns | 8.5106 ns; 408.51 ns | 8.0 ns; 416.0 ns | 8.5106 ns; 408.51 ns |
-| Cells after synthesis | about 55,000, 56,000 for the grade | 55,726 | 55,990 | 56,110 | 56,300 | 53,267 |
-| Trunk processing, slowest frame | at most 800 core cycles | 797 | 797 | not signed off | 798 | 797 |
-| Setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.464 / +7.264 / +0.464 ns | -0.197 (`func`, `bist`) ns (miss) | not signed off | +0.147 / +9.046 / +0.147 ns | -0.030 / +9.438 / -0.030 ns (miss) |
-| Hold WNS, slow / fast corner | at least 0 | +0.210 / +0.074 ns | sign-off killed before its report | not signed off | +0.033 / +0.059 ns | +0.155 / +0.047 ns |
-| Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.408 ns | sign-off killed before its report | not signed off | 0.334 ns | within it (the clocks check passed; figure not recorded) |
-| Static IR drop | at most 3% | 0.11% | sign-off killed before its report | not signed off | 0.12% | 0.14% |
-| Power on the workload, typical corner | a figure; about 14.2 mW for the grade; at most 10.6 mW for the revision | 13.60 mW | sign-off killed before its report | not signed off | 13.97 mW | not recorded |
+| Cells after synthesis | about 55,000, 56,000 for the grade | 55,726 | 55,960 | 56,080 | 56,300 | 53,237 |
+| Trunk processing, slowest frame | at most 800 core cycles | 797 | 797 | 797 | 798 | 797 |
+| Setup WNS, slow corner, `func` / `shift` / `bist` | at least 0 | +0.464 / +7.264 / +0.464 ns | +0.138 / +7.243 / +0.138 ns | +0.077 / +7.248 / +0.077 ns | +0.147 / +9.046 / +0.147 ns | +0.096 / +9.438 / +0.096 ns |
+| Hold WNS, slow / fast corner | at least 0 | +0.210 / +0.074 ns | +0.210 / +0.074 ns | +0.201 / +0.072 ns | +0.033 / +0.059 ns | +0.155 / +0.047 ns |
+| Port skew, `ref_clk` RMII and SYNC registers | at most 0.6 ns | 0.408 ns | 0.413 ns | 0.407 ns | 0.334 ns | 0.176 ns |
+| Static IR drop | at most 3% | 0.11% | 0.11% | 0.11% | 0.12% | 0.14% |
+| Power on the workload, typical corner | a figure; about 14.2 mW for the grade; at most 10.6 mW for the revision | 13.60 mW | 13.61 mW | 13.63 mW | 13.97 mW | 9.05 mW |
 | Idle standard-cell power against full load, synthesized / routed | at most 16% | 8.3% / 12.1% | | | 7.9% / 12.6% | 11.6% / 15.95% |
 | Die area | at most 6,607,000 um2 | 6,606,956 um2 | 6,606,956 um2 | 6,606,956 um2 | 6,606,956 um2 | 6,606,956 um2 |
-| DRC with the kit's extra rules and density; LVS | 0; clean | 0; 24 of 24 | not finished; not finished | not signed off | 0; 24 of 24 | still running at the end of the run; 24 of 24 |
-| Antennas with the kit's deck made strict | none | not run on run 24's layouts | not run | not run | not run | not run |
-| Equivalence and RTL check of the routed netlist | every register | 13,770 registers | equivalence passed; RTL check not finished | not signed off | 13,806 | 13,806 |
-| Bench; gate simulation of both netlists | every run passes | 15 of 15; 22 of 22 | 15 of 15; 22 of 22 | not signed off | 16 of 16 at 8.0 ns; 24 of 24 | 16 of 16; 24 of 24 |
-| Line / branch coverage | at least 90% | 98.9 / 98.0% | passed; sign-off killed before its report | not signed off | 99.0 / 98.0% | passed; not recorded |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 18 | passed; sign-off killed before its report | not signed off | 28 / 18 | passed; not recorded |
-| ECO changes | late change and swap hold: no frozen cell moved | | 32 spare flops, 85 spare gates, 121 new cells, 0 frozen cells moved (ECO stage) | 36 spare flops, 100 spare gates, 185 new cells, 0 frozen cells moved (ECO stage); equivalence fails on 2 registers | | |
-| Final DEF, SHA-256 | equal to the committed sums (`runs/released_def_sums.txt`) | 2bd9aefe... | e99f50a8... | fff04a12... | eedfb4c0... | d8368a98... |
-| Sign-off verdict | SIGNOFF PASS | OPEN on `routing:top_layer` alone | setup missed (pending); killed for memory | not signed off | OPEN on `routing:top_layer` alone | setup missed (pending); DRC still running at the end of the run |
-| CI | at most 180 min, aim 20 | 34 min on a clean clone with an empty HOME, 23 of 23 steps passed, beside two sign-offs of run 24 (CI trial at ea8533c; the later commits change the DEF sums, pending rows, a comment and documents) | | | | |
+| DRC with the kit's extra rules and density; LVS | 0; clean | 0; 24 of 24 | 0; 24 of 24 | 0; 24 of 24 | 0; 24 of 24 | 0; 24 of 24 |
+| Antennas with the kit's deck made strict | none | not run on the release 1.3 layouts | not run | not run | not run | not run |
+| Equivalence and RTL check of the routed netlist | every register | 13,770 registers | 13,812 | 13,816 | 13,806 | 13,806 |
+| Bench; gate simulation of both netlists | every run passes | 15 of 15; 22 of 22 | 15 of 15; 22 of 22 | 16 of 16; 24 of 24 | 16 of 16 at 8.0 ns; 24 of 24 | 16 of 16; 24 of 24 |
+| Line / branch coverage | at least 90% | 98.9 / 98.0% | 98.9 / 98.0% | 99.0 / 98.0% | 99.0 / 98.0% | 99.0 / 98.1% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 18 | 28 / 18 | 28 / 18 | 28 / 18 | 26 / 18 |
+| ECO changes | late change and swap hold: no frozen cell moved | | 32 spare flops, 85 spare gates, 121 new cells; 364 cells added, 0 moved | 36 spare flops, 105 spare gates, 263 new cells; 626 cells added, 0 moved | | |
+| Final DEF, SHA-256 | equal to the committed sums (`runs/released_def_sums.txt`) | 2bd9aefe... | f4aae0b5... | 22f0b4cd... | eedfb4c0... | cb9b29a2... |
+| Sign-off verdict | SIGNOFF PASS | OPEN on `routing:top_layer` alone | OPEN on `routing:top_layer` alone | OPEN on `routing:top_layer` alone | OPEN on `routing:top_layer` alone | OPEN on `routing:top_layer` alone |
+| CI | at most 180 min, aim 20 | 36 min on a clean clone with an empty HOME, 23 of 23 steps passed, beside two sign-offs of run 25 (CI trial at 4f46bfb; the later commits change documents, the sums file and the tools notes) | | | | |
 
 The plan's first size of 32,000 cells was an estimate; the first synthesis
 (run 01) counted about 530 cells a window where 330 were planned, so the
@@ -73,56 +71,49 @@ windows went to their floor of 16 and the size was corrected to about 55,000.
 
 ## Open items
 
-- **Setup on `godavari_eco` and `godavari_lp` (run 24).** The late change
-  misses setup by 0.197 ns on three endpoints at the slow corner: the
-  `CYCLE_AGE` count of branch 3 runs through eleven 1x spare gates on long
-  wires, and a register read through the ECO's read mux misses by 0.170 ns.
-  The revision misses by 0.030 ns on one window table write path. Both ECO
-  stage and flow repair on global-route estimates only; a repair on the
-  routed database does not exist yet. Both rows stand in `tb/pending`.
-- **`godavari_eco2` not released.** Its layout, the swap hold with the late
-  change as one ECO on the frozen database, was built in run 24 (0 frozen
-  cells moved, 185 new cells, 100 gates on spares). Its crossings and frozen
-  checks pass, but equivalence fails on two registers, `core_busy` and
-  `reg_rdata[2]`: the cone comparison's edits leave the clock wake and the
-  read of `SWAP_HOLD` unlike the RTL. The row stands in `tb/pending`, and the
-  level's whole sign-off has not run. It also carries the late change's count
-  logic, whose setup misses.
 - **`routing:top_layer` (tool), every level.** The sign-off counts the
   terminals of the 52 signal pads' bond pads, which the kit draws on
   TopMetal2, as routing above TopMetal1. The row stands in `tb/pending` with
   its reason and was tried again with signoff 1.6d in run 19, with the same
-  item, which runs 23 and 24 show as well. `make top-layer` stands in for it:
+  item, which runs 23 to 25 show as well. `make top-layer` stands in for it:
   it names the bond pad under each of the 52 ports and finds no signal wire
   on TopMetal2. No level is therefore SIGNOFF PASS.
-- **Release run.** Run 24 began as one clean `make signoff` of all five
-  levels and was finished level by level after three faults (run 24 gives
-  them). No clean run has yet repeated the new DEF sums.
+- **Release run.** Runs 24 and 25 built and signed off the levels level by
+  level, after faults that a clean run would have stopped at. No clean
+  `make signoff` has yet repeated the new DEF sums.
+- **Flow reading against sign-off.** The sign-off reads the slow corner with
+  1.12 times the extracted capacitance, and long wires on small cells read up
+  to 10% slower there than in the flow. The routed repair covers this with a
+  margin (0.5 ns for the revision) and, on the ECO levels, a late derate of
+  1.15 on the ECO's own cells with 0.35 ns kept (`flow/eco.mk`). The margins
+  were set from run 25's sign-off trials, not from a model of the extraction.
 - **Stages and their hook scripts.** The flow redoes a stage when its inputs'
   dates change, and does not count the hook scripts among its inputs: after
   the scan stitch changed, `make frozen-layout` found every stage up to date,
   and the stages from global placement on were removed by hand (run 24).
-- **Idle margin of `godavari_lp`.** The routed idle share was 15.99% against
-  a bar of 16% in run 23; run 24's figure is in its record. The free
+- **Idle margin of `godavari_lp`.** The routed idle share is 15.95% against
+  a bar of 16% in run 25 (15.99% in run 23). The free
   `ref_clk` tree is balanced against the core tree through the test clock mux
   and carries delay cells that run in idle.
 - **Gates that no bench catches held open.** Eight of the revision's new
   gates pass every bench with their enable tied high, seven of them because
   their registers are read only after a load of their own; *Godavari-BRC
   low-power revision*, "Test", lists them.
-- **Not run on the layouts of run 24:** the strict antenna deck, the fill
-  rules alone and the hand-off views.
+- **Not run on the layouts of runs 24 and 25:** the strict antenna deck, the
+  fill rules alone and the hand-off views.
 - **Mutant survivors.** Two of 30 and two of 20 control mutants survive on
   the frozen chip and the grade in run 24. They are four of run 07's five,
   with the reasons that run 07 gives: three are equivalent at the pins and
-  one shows only with a core period over 20 ns.
+  one shows only with a core period over 20 ns. The revision's six survivors
+  of run 25 are among run 23's seven, with the reasons that run 23 gives. The two ECO levels keep run 07's same four survivors in run 25.
 - **Scan on the released levels.** The 32 `CYCLE_AGE` registers and the 4
   hold registers of `godavari_eco` and `godavari_eco2` sit on spare flops
   outside the scan chains. The grade and the revision have them on the
   chains.
 - **Memory.** Two sign-offs side by side left 2 to 7 GB of 47 GB free in
   run 24. A third large job beside them, or the processes of a sign-off that
-  was killed, ran the machine out of memory three times in that run.
+  was killed, ran the machine out of memory three times in that run. Run 25
+  ran at most two sign-offs and one lighter job at a time.
 
 The chip is one flat level, so the sign-off's `levels` check does not apply.
 
