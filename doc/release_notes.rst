@@ -64,8 +64,10 @@ Open in release 1.3:
   sums.
 * Eight of the revision's gates pass every bench with their enable held
   high.
-* The strict antenna deck, the fill rules alone and the hand-off views on the
-  new layouts.
+* The strict antenna deck on the frozen chip and the grade, the fill rules
+  alone on the frozen chip, the grade and the late change, and the hand-off
+  views. The strict deck passed on the other three levels, and the fill rules
+  on the swap hold and the revision (run 25).
 
 Release 1.2.1
 -------------

@@ -177,5 +177,25 @@ Not run or not checked
   run again with the later hook on the same ECO database, and gave a database
   whose DEF equals the first byte for byte. The whole level was not built
   again.
-* The strict antenna deck, the fill rules alone and the hand-off views on the
-  new layouts.
+* The strict antenna deck on the frozen chip and the grade, the fill rules
+  alone on the frozen chip, the grade and the late change, and the hand-off
+  views.
+
+Strict antenna deck and fill rules
+----------------------------------
+
+After the sign-offs, ``make strict-antenna`` ran on the GDS of the late
+change, the swap hold and the revision (21:58 to 23:05), and ``make
+fill-rules`` on the swap hold's and the revision's (22:23 to 23:00). Each
+found 0 items:
+
+.. code-block:: text
+
+   strict-antenna: 0 items in 31 rules
+   strict-antenna: PASS
+   fill-rules: 0 items in 69 rules
+   fill-rules: PASS
+
+The kit's tables run of the fill rules exits 1 on ``metal1_pin_Offgrid``
+(5,120 markers on both layouts), which the script counts as no fill rule and
+leaves to the sign-off's DRC. That DRC passed on both levels.

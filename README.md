@@ -54,7 +54,7 @@ another run in `runs/`.
 | Idle standard-cell power against full load, synthesized / routed | at most 16% | 8.3% / 12.1% | | | 7.9% / 12.6% | 11.6% / 15.95% |
 | Die area | at most 6,607,000 um2 | 6,606,956 um2 | 6,606,956 um2 | 6,606,956 um2 | 6,606,956 um2 | 6,606,956 um2 |
 | DRC with the kit's extra rules and density; LVS | 0; clean | 0; 24 of 24 | 0; 24 of 24 | 0; 24 of 24 | 0; 24 of 24 | 0; 24 of 24 |
-| Antennas with the kit's deck made strict | none | not run on the release 1.3 layouts | not run | not run | not run | not run |
+| Antennas with the kit's deck made strict | none | not run on the release 1.3 layout | 0 (run 25) | 0 (run 25) | not run | 0 (run 25) |
 | Equivalence and RTL check of the routed netlist | every register | 13,770 registers | 13,812 | 13,816 | 13,806 | 13,806 |
 | Bench; gate simulation of both netlists | every run passes | 15 of 15; 22 of 22 | 15 of 15; 22 of 22 | 16 of 16; 24 of 24 | 16 of 16 at 8.0 ns; 24 of 24 | 16 of 16; 24 of 24 |
 | Line / branch coverage | at least 90% | 98.9 / 98.0% | 98.9 / 98.0% | 99.0 / 98.0% | 99.0 / 98.0% | 99.0 / 98.1% |
@@ -99,8 +99,11 @@ windows went to their floor of 16 and the size was corrected to about 55,000.
   gates pass every bench with their enable tied high, seven of them because
   their registers are read only after a load of their own; *Godavari-BRC
   low-power revision*, "Test", lists them.
-- **Not run on the layouts of runs 24 and 25:** the strict antenna deck, the
-  fill rules alone and the hand-off views.
+- **Not run on the new layouts:** the strict antenna deck on the frozen chip
+  and the grade, the fill rules alone on the frozen chip, the grade and the
+  late change, and the hand-off views. In run 25 the strict deck found 0
+  items on the late change, the swap hold and the revision, and the fill
+  rules 0 items on the swap hold and the revision.
 - **Mutant survivors.** Two of 30 and two of 20 control mutants survive on
   the frozen chip and the grade in run 24. They are four of run 07's five,
   with the reasons that run 07 gives: three are equivalent at the pins and
