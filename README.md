@@ -108,15 +108,16 @@ windows went to their floor of 16 and the size was corrected to about 55,000.
   the frozen chip and the grade in run 24. They are four of run 07's five,
   with the reasons that run 07 gives: three are equivalent at the pins and
   one shows only with a core period over 20 ns. The revision's six survivors
-  of run 25 are among run 23's seven, with the reasons that run 23 gives. The two ECO levels keep run 07's same four survivors in run 25.
+  of run 25 are among run 23's seven, with the reasons that run 23 gives.
+  Both ECO levels keep the same four of run 07's survivors in run 25.
 - **Scan on the released levels.** The 32 `CYCLE_AGE` registers and the 4
   hold registers of `godavari_eco` and `godavari_eco2` sit on spare flops
   outside the scan chains. The grade and the revision have them on the
   chains.
 - **Memory.** Two sign-offs side by side left 2 to 7 GB of 47 GB free in
   run 24. A third large job beside them, or the processes of a sign-off that
-  was killed, ran the machine out of memory three times in that run. Run 25
-  ran at most two sign-offs and one lighter job at a time.
+  was killed, ran the machine out of memory three times in that run. In run
+  25 no more than two sign-offs ran at once, and no process was killed.
 
 The chip is one flat level, so the sign-off's `levels` check does not apply.
 
