@@ -21,7 +21,7 @@ scan-netlist:
 # Run a bench and require its own pass line, as well as the simulator's exit status
 # $(1) file list, $(2) top, $(3) log, $(4) pass line, $(5) plusargs, which give at least the level's core period
 CHECKS_BENCH_RUN = start=$$(date +%s); $(CHECKS_SIM) -f $(1) --top $(2) $(5) > $(3) 2>&1; status=$$?; \
-  grep -E '^(four_state|swap_visibility|FIGURE|ERROR)' $(3); \
+  grep -E '^(four_state|swap_visibility|trunk_reset|FIGURE|ERROR)' $(3); \
   echo "$(2): exit $$status after $$(( $$(date +%s) - start )) s, log in $(3)"; \
   [ $$status -eq 0 ] && grep -q '$(4)' $(3)
 
