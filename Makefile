@@ -43,9 +43,9 @@ model:
 # Every check that CI runs, with a closing count
 ci:
 	@passed=0; failed=0; \
-	for step in function synth sdc-check placed-def check-placed equivalence-placed early check-floorplan check-floorplan-bad check-placed-bad \
-	  eco-src eco2-src g125-bench g125-mdio-assertion-bad g125-sdc-check g125-place g125-equivalence-placed g125-early \
-	  lp-bench lp-sdc-check lp-place lp-equivalence-placed lp-early; do \
+	for step in function trunk-reset trunk-reset-bad synth sdc-check placed-def check-placed equivalence-placed early check-floorplan check-floorplan-bad check-placed-bad \
+	  eco-src eco2-src g125-bench g125-trunk-reset g125-mdio-assertion-bad g125-sdc-check g125-place g125-equivalence-placed g125-early \
+	  lp-bench lp-trunk-reset lp-sdc-check lp-place lp-equivalence-placed lp-early; do \
 	  echo "ci: step $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed+1)); echo "ci: $$step FAILED"; fi; \

@@ -18,7 +18,7 @@ G125_FLOW_VARS = FLOW_WORK=$(G125_FLOW) NETLIST=$(LAYOUT_ROOT)/$(G125_SYNTH_DIR)
   SDC=$(G125_SDC_DIR)/func.sdc FLOW_SDC_DIR=$(G125_SDC_DIR) FLOW_CONFIG=$(LAYOUT_ROOT)/flow/config_125.mk \
   LAYOUT_PICTURE=$(LAYOUT_ROOT)/doc/layout_125.png
 
-.PHONY: g125-src g125-synth g125-sdc-check g125-paths g125-place g125-cts g125-grt g125-route g125-finish g125-picture \
+.PHONY: g125-src g125-trunk-reset g125-synth g125-sdc-check g125-paths g125-place g125-cts g125-grt g125-route g125-finish g125-picture \
   g125-layout g125-early g125-bench g125-mdio-assertion-bad g125-function g125-units g125-equivalence-placed signoff-125
 
 # The frozen sources with the late change's, the swap hold's and the grade's
@@ -70,6 +70,10 @@ g125-function: g125-src
 # Lock, design and bench checks of the sign-off on the grade's sources, for CI
 g125-bench: g125-src
 	signoff run $(G125_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_125
+
+# Trunk buffers across resets on the grade's sources
+g125-trunk-reset: g125-src
+	$(MAKE) --no-print-directory -f flow/project_checks.mk trunk-reset $(CHECKS_125_VARS)
 
 # Unit testbenches on the grade's sources
 g125-units: g125-src

@@ -19,7 +19,7 @@ GLP_FLOW_VARS = FLOW_WORK=$(GLP_FLOW) NETLIST=$(LAYOUT_ROOT)/$(GLP_SYNTH_DIR)/go
   SDC=$(GLP_SDC_DIR)/func.sdc FLOW_SDC_DIR=$(GLP_SDC_DIR) FLOW_CONFIG=$(LAYOUT_ROOT)/flow/config_lp.mk \
   LAYOUT_PICTURE=$(LAYOUT_ROOT)/doc/layout_lp.png
 
-.PHONY: lp-src lp-synth lp-sdc-check lp-paths lp-place lp-cts lp-grt lp-route lp-finish lp-picture \
+.PHONY: lp-src lp-trunk-reset lp-synth lp-sdc-check lp-paths lp-place lp-cts lp-grt lp-route lp-finish lp-picture \
   lp-layout lp-early lp-bench lp-function lp-units lp-equivalence-placed lp-clock-power lp-gate-enables signoff-lp
 
 # The frozen sources with the late change's, the swap hold's and the revision's
@@ -71,6 +71,10 @@ lp-function: lp-src
 # Lock, design and bench checks of the sign-off on the revision's sources, for CI
 lp-bench: lp-src
 	signoff run $(GLP_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_lp
+
+# Trunk buffers across resets on the revision's sources
+lp-trunk-reset: lp-src
+	$(MAKE) --no-print-directory -f flow/project_checks.mk trunk-reset $(CHECKS_LP_VARS)
 
 # Unit testbenches on the revision's sources
 lp-units: lp-src

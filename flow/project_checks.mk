@@ -68,7 +68,7 @@ IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --netlist $(CHECKS_NE
 
 .PHONY: project-checks pad-list pad-list-check pad-list-check-bad idle-power-routed top-layer top-layer-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-bad \
   idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
-  swap-visibility swap-visibility-bad strict-antenna strict-antenna-bad fill-rules fill-rules-bad base-layers base-layers-bad def-sums def-sums-bad \
+  swap-visibility swap-visibility-bad trunk-reset trunk-reset-bad strict-antenna strict-antenna-bad fill-rules fill-rules-bad base-layers base-layers-bad def-sums def-sums-bad \
   placed-utilization placed-floorplan placed-floorplan-bad project-checks-125 fill-rules-125 strict-antenna-125 \
   project-checks-lp lp-check
 
@@ -270,10 +270,32 @@ placed-floorplan-bad:
 	@mkdir -p $(CHECKS_OUT)/check_floorplan_bad
 	@$(CHECKS_FLOORPLAN) check-floorplan-bad
 
+# Trunk buffers across reset_n and the BIST hold in mid-traffic, on the chip RTL
+trunk-reset:
+	@$(call CHECKS_NEED,trunk-reset,$(CHECKS_DESIGN) $(CHECKS_RTL_FILES))
+	@$(call CHECKS_FILE_LIST,$(CHECKS_OUT)/trunk_reset/files.f,$(CHECKS_RTL_DIR),$(CHECKS_RTL),$(PROJECT_ROOT)/tests/trunk_reset_tb.sv)
+	@echo "trunk-reset: chip RTL in $(CHECKS_RTL_DIR), line-rate frame pairs after each reset in mid-traffic, core_clk $(CHECKS_PERIOD_NS) ns"
+	@$(call CHECKS_BENCH_RUN,$(CHECKS_OUT)/trunk_reset/files.f,trunk_reset_tb,$(CHECKS_OUT)/trunk_reset/run.log,trunk_reset: PASS,+period_ns=$(CHECKS_PERIOD_NS))
+
+# Expect a buffer owner that keeps its state through reset_n to be caught
+trunk-reset-bad:
+	@$(call CHECKS_NEED,trunk-reset-bad,$(CHECKS_DESIGN) $(CHECKS_RTL_FILES))
+	@rm -rf $(CHECKS_OUT)/trunk_reset_bad && mkdir -p $(CHECKS_OUT)/trunk_reset_bad
+	@cp -r $(CHECKS_RTL_DIR) $(CHECKS_OUT)/trunk_reset_bad/rtl
+	@echo "trunk-reset-bad: the RTL in $(CHECKS_RTL_DIR) with tests/cases/trunk_owner_no_reset.patch, which must fail"
+	@patch -s -d $(CHECKS_OUT)/trunk_reset_bad -p1 < $(CHECKS_CASES)/trunk_owner_no_reset.patch || \
+	  { echo "trunk-reset-bad: FAIL, the patch no longer applies to the RTL"; exit 1; }
+	@$(call CHECKS_FILE_LIST,$(CHECKS_OUT)/trunk_reset_bad/files.f,$(CHECKS_OUT)/trunk_reset_bad/rtl,$(CHECKS_RTL),$(PROJECT_ROOT)/tests/trunk_reset_tb.sv)
+	@if $(call CHECKS_BENCH_RUN,$(CHECKS_OUT)/trunk_reset_bad/files.f,trunk_reset_tb,$(CHECKS_OUT)/trunk_reset_bad/run.log,trunk_reset: PASS,+period_ns=$(CHECKS_PERIOD_NS)); then \
+	  echo "trunk-reset-bad: FAIL, the bench passed the owner without its reset"; exit 1; fi
+	@grep -q 'trunk_reset: FAIL after reset_n during reception: [01] of 2 line-rate frames returned' $(CHECKS_OUT)/trunk_reset_bad/run.log || \
+	  { echo "trunk-reset-bad: FAIL, the bench missed the buffer left taken by the reset"; exit 1; }
+	@echo "trunk-reset-bad: PASS, the buffer left taken by the reset was caught"
+
 # Every project check and every bad input, with a closing count
 CHECKS_ALL ?= pad-list-check pad-list-check-bad check-placed check-placed-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
   idle-power idle-power-routed idle-power-bad current-density current-density-fixture current-density-bad \
-  swap-visibility swap-visibility-bad top-layer top-layer-bad fill-rules-bad def-sums def-sums-bad
+  swap-visibility swap-visibility-bad trunk-reset trunk-reset-bad top-layer top-layer-bad fill-rules-bad def-sums def-sums-bad
 project-checks:
 	@passed=0; failed=0; \
 	for step in $(CHECKS_ALL); do \
@@ -306,7 +328,7 @@ CHECKS_125_VARS = CHECKS_OUT=$(CHECKS_125)/checks CHECKS_PERIOD_NS=8.0 CHECKS_ID
 # The grade's checks with their bad inputs. The routed idle power reads the grade's
 # sign-off folder, so it fails until make signoff-125 has written it.
 CHECKS_125_ALL ?= four-state four-state-netlist four-state-bad idle-power idle-power-routed idle-power-bad \
-  swap-visibility swap-visibility-bad scan-shift scan-shift-bad placed-utilization placed-floorplan placed-floorplan-bad \
+  swap-visibility swap-visibility-bad trunk-reset trunk-reset-bad scan-shift scan-shift-bad placed-utilization placed-floorplan placed-floorplan-bad \
   top-layer top-layer-bad
 project-checks-125:
 	@passed=0; failed=0; \

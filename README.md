@@ -144,16 +144,32 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off's function checks (lock, design, bench, coverage,
-mutants) on the frozen RTL, synthesis, the constraint check, the layout
+mutants) on the frozen RTL, the trunk-reset bench and its bad input,
+synthesis, the constraint check, the layout
 through placement, the equivalence proof of the placed netlist with its scan
 chains, the early sign-off and the placed and floorplan checks with their bad
 inputs. It applies the ECO patches, so that a hunk that no longer applies
-exactly fails at once, and for the grade it runs the bench at 8.0 ns, the bad
-input of the MDIO divider assertion, synthesis, the constraint check,
-placement, the placed equivalence proof and the early sign-off. For the
-low-power revision it runs the bench on its own RTL, synthesis, the
-constraint check, placement, the placed equivalence proof and the early
-sign-off. It ends with a count of passed and failed steps.
+exactly fails at once, and for the grade it runs the bench and the
+trunk-reset bench at 8.0 ns, the bad input of the MDIO divider assertion,
+synthesis, the constraint check, placement, the placed equivalence proof and
+the early sign-off. For the low-power revision it runs the bench and the
+trunk-reset bench on its own RTL, synthesis, the constraint check,
+placement, the placed equivalence proof and the early sign-off. It ends with
+a count of passed and failed steps.
+
+The trunk-reset bench (`tests/trunk_reset_tb.sv`, `make trunk-reset`) drives
+the chip's pins alone. It sends pairs of 1,518-byte frames of empty NOP
+datagrams at line rate, in which the first is still in processing when the
+second arrives, so both frame buffers must be free. It sends a pair after
+power-on and after each reset in mid-traffic: `reset_n` while a frame is
+received, while one is processed and while one is returned with the next
+waiting, and the BIST hold while a frame is received. Both frames must come
+back unchanged, and no frame may leave the chip between a reset and the next
+pair. Its bad input (`make trunk-reset-bad`) removes the reset of the buffer
+owners, `tests/cases/trunk_owner_no_reset.patch`. The owner that a reset
+leaves taken then drops the second frame of the next pair. The signed-off
+bench is locked, so this bench runs beside it and the sign-off's mutant
+draws do not see it.
 
 `make signoff` rebuilds every result from a clean checkout (outside CI):
 the frozen, the grade's and the revision's layouts two at a time to GDS, both
@@ -170,6 +186,7 @@ where memory allows, and the project's own checks of every level.
 | `make lp-layout`, `make signoff-lp` | the low-power revision's layout to GDS, and its sign-off alone |
 | `make lp-clock-power`, `make lp-gate-enables` | the revision's clock tree and power at a stage, and its worst clock gate enable paths |
 | `make project-checks`, `make project-checks-125`, `make project-checks-lp` | the project's own checks of each level, each with its bad input |
+| `make trunk-reset`, `make g125-trunk-reset`, `make lp-trunk-reset` | the trunk-reset bench on the frozen RTL, the grade's and the revision's |
 | `make def-sums` | the released levels' final DEF files against their committed sums |
 | `make strict-antenna`, `make fill-rules` | the kit's antenna deck made strict, and its fill rules alone, on a final GDS (outside CI) |
 | `make views` | hand-off views of the four released and grade layouts (never committed) |
