@@ -62,7 +62,7 @@ another run in `runs/`.
 | ECO changes | late change and swap hold: no frozen cell moved | | 32 spare flops, 85 spare gates, 121 new cells; 364 cells added, 0 moved | 36 spare flops, 105 spare gates, 263 new cells; 626 cells added, 0 moved | | |
 | Final DEF, SHA-256 | equal to the committed sums (`runs/released_def_sums.txt`) | 2bd9aefe... | f4aae0b5... | 22f0b4cd... | eedfb4c0... | cb9b29a2... |
 | Sign-off verdict | SIGNOFF PASS | OPEN on `routing:top_layer` alone | OPEN on `routing:top_layer` alone | OPEN on `routing:top_layer` alone | OPEN on `routing:top_layer` alone | OPEN on `routing:top_layer` alone |
-| CI | at most 180 min, aim 20 | 26 min on a clean clone with an empty HOME, 23 of 23 steps passed, on an idle machine (CI trial at 10a7c7c; the later commits change the README) | | | | |
+| CI | at most 180 min, aim 20 | 31 min on a clean clone with an empty HOME, 27 of 27 steps passed, on an idle machine (CI trial at 31b20d6; the later commits change the README) | | | | |
 
 The plan's first size of 32,000 cells was an estimate; the first synthesis
 (run 01) counted about 530 cells a window where 330 were planned, so the
